@@ -1,0 +1,2 @@
+include = "signoff/heron_gru.limits.toml"
+design = "design.json"
