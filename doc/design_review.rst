@@ -1,0 +1,170 @@
+Heron-GRU design review
+=======================
+
+The plan was reviewed before design work started, by readers who had only the
+requirements and the plan and worked concrete cases through it. A second
+reading of the plan and the requirements added three more cases. Each finding
+below was accepted with its failing case, and the plan and specification now
+carry its fix. The last column names the test or run that covers it, and
+doc/verification.rst describes the runs. A run that is named here but has not
+been made yet is marked as planned.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Clock gates that follow only the work keep synchronous-reset flops from
+       seeing their reset. From power-up with random weight FIFO pointers
+       (write 5, read 2) the array pops three beats that were never sent and
+       returns three extra credits, and ``hid_valid`` or ``feat_ready`` can stay
+       high through reset. A one-cycle ``wt_credit`` pulse at partial load stays
+       high a second cycle when its gate closes.
+     - serious
+     - The gate wrapper holds its gate open while its local reset is asserted.
+       Enable registers run on the free clock and reset to 1. ``wt_credit`` is
+       driven by a flop on the free clock.
+     - gatesim from three random starts and from all ones (planned with the
+       netlist runs); the four-state Icarus run at the minimum reset length
+       (planned); bench run ``workload`` counts credits at partial load and
+       asserts one credit per beat and at most 16 outstanding
+   * - R2
+     - The weight credit loop does not survive a reset. A source released by
+       the same reset sends beat 0 while the FIFO is still in reset, so every
+       weight shifts by one slot. A lone block reset at full rate loses about
+       16 beats and their credits, and the shared stream stops.
+     - serious
+     - The source holds no credits after reset and the block grants 16 credits
+       once its FIFO is out of reset. All blocks and the source share one
+       reset, and the interface specification states that a lone block reset
+       needs the group reset before the stream can resume.
+     - bench run ``reset``: a source that offers in its first cycle after
+       reset, resets at the minimum length in mid-traffic, the first beat used
+       is beat 0 (the results match the model), and the source's count returns
+       to 16 at idle
+   * - R3
+     - ``COLUMNS`` of 9 or 10 adds about 2,700 cells a lane and no throughput,
+       because ceil(32/C) is 4 for 8, 9 and 10. A first synthesis near 45,000
+       cells would have picked 10 lanes at 80 % array use.
+     - serious
+     - Candidates are 6, 7 and 8, and the RTL accepts 6 to 10. If the count
+       at 8 is far from 50,000 the planned size is corrected, not padded.
+     - trial synthesis counts per unit at ``COLUMNS`` 6, 7 and 8 in runs/;
+       the interface specification's cycle table for each value; the
+       ``workload`` run prints ``FIGURE cycles_per_pixel``
+   * - R4
+     - Halos for the next pass can arrive while the halo memory A is still
+       read. A neighbour that is ahead sends row halos for the vertical pass,
+       and they overwrite the east column halos of band 1 before the last
+       windows of row 23 read them.
+     - minor
+     - ``halo_in_ready`` is high only during a halo exchange, up to the last
+       expected word. The same rule holds ``corr_ready`` against G and
+       ``feat_ready`` against H and F.
+     - every bench run offers halos as early as it can; ``halo_order``
+   * - R5
+     - A horizontal-pass halo word held pixels of both the west and the east
+       neighbour, and the SRAM has no write mask, so the second packet
+       overwrote half of the first.
+     - minor
+     - One word per side: (channel, side, band of 16 rows) x 2 pixels, 256
+       words, every write a full word.
+     - bench run ``halo_order`` (east before west, then interleaved), columns
+       0, 1, W-2 and W-1 checked through the hidden state
+   * - R6
+     - The encoder's last input block (channel 50) reads four words that are
+       not correlation channels. In a four-state run an X times a zero weight
+       is X, and it spreads to the whole tile.
+     - minor
+     - The window rows past channel 50 are forced to zero and the four pad
+       weights of that beat are ignored.
+     - every case has random nonzero pad weights; the four-state Icarus run
+       with G uninitialised (planned)
+   * - R7
+     - The cell budget had no line for hold buffers on the 2,128 SRAM inputs
+       (50 ps hold at every corner), about 4,300 to 10,600 cells if the SRAMs
+       are clocked with the flops.
+     - serious
+     - The SRAM clock pins are planned about 60 ps ahead of their driving
+       flops, hold buffers get a budget line, and cells are counted again
+       after hold repair.
+     - the first run through clock tree and hold repair (planned) reports
+       hold buffers on SRAM input nets and the cell count
+   * - R8
+     - The edge capture registers cannot take a registered enable, because
+       ``wt_valid`` arrives 650 ps into the cycle.
+     - minor
+     - The edge capture registers of every input port run on the free clock.
+       Registered enables apply from the weight FIFO inward.
+     - the idle-phase power report lists the capture flops (planned); the
+       gating checks in sign-off timing
+   * - R9
+     - The scan swap named the wrong flop. The stock flow maps flops to
+       DFFHQx4, which has no scan twin, and a one-for-one swap to SDFH (QN
+       only) would invert every register.
+     - minor
+     - Synthesis maps flops to DFFHQN, with DFFHQx4 on the don't-use list,
+       and the swap keeps the QN polarity.
+     - flop masters counted after synthesis (runs/); the equivalence and RTL
+       checks and the scan shift simulation (planned)
+   * - R10
+     - West and east pins could not be reached. With the outer SRAM columns
+       flush at the core edge, M1 to M4 are blocked, so pins on M4 have no way
+       in.
+     - minor
+     - West and east pins on M6, with a few um between die and core.
+     - the floorplan check in CI holds pin layers and sides; pin access at
+       global route (planned)
+
+A reading note without a fault: the plan first said that every window comes
+from a single SRAM. A channel's rows can straddle two hidden SRAMs and edge
+windows also read A, so the collector selects the source SRAM for each word.
+No SRAM is read more than 5 cycles in 8.
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - Correlation rows for the next frame were accepted into G once a row
+       buffer was free, and the GRU passes then overwrote them, because the
+       rule protected only what the running phase still read.
+     - serious
+     - ``corr_ready`` is high only while the current iteration's encoder still
+       needs rows. After the last row of an iteration it stays low until the
+       next encoder starts.
+     - bench runs ``config`` and ``long`` offer the next frame's samples
+       as early as they can, and the results are checked
+   * - S2
+     - Two-row, one-iteration runs never reach the vertical schedule, ring
+       reuse in G, the second row band in A, channels that straddle two SRAMs
+       or the return from the vertical pass to the encoder. An RTL that runs ZR
+       only one row ahead of Q passes them.
+     - serious
+     - Longer tiles in the verification plan.
+     - runs ``long`` (two frames of 8 x 24, two iterations each) and ``full``
+       (one 32 x 24 iteration)
+   * - S3
+     - The plan rounded z(q - h) before adding h. With h = 10, q = 9 and
+       z = 128 the exact result 9.5 rounds to 10, but the plan gave 9, and the
+       error feeds back through every iteration.
+     - serious
+     - 256 h + z (q - h) is formed at full width and rounded once, in the
+       model and the RTL.
+     - bench run ``ties``; unit test of the combine

@@ -1,0 +1,237 @@
+Heron-GRU plan and specification
+================================
+
+Heron-GRU is the recurrent update engine of the stereo and optical-flow
+accelerator. The accelerator carries sixteen copies, and each refines one
+32 x 24 tile of the eighth-resolution flow field for twelve iterations per
+frame. An iteration runs a motion encoder (a 1x1 convolution with ReLU from 49
+correlation samples and two flow components to 16 motion channels) and then a
+separable convolutional GRU, first with 1x5 and then with 5x1 kernels, over 64
+input channels (32 hidden, 16 motion, 16 context).
+
+The block is one flat hard macro in ASAP7, closed at 1.0 GHz at SS (0.63 V,
+100 C), with eight fakeram7_256x256 SRAMs and about 50,000 standard cells.
+Everything seen at the ports (signals, packets, registers, reset, the credit
+protocol and the order of shared accesses) is specified in doc/interface.rst.
+This page covers the inside: units, schedule, memories, clocking, timing, the
+floorplan and the power grid, with the sizes and margins derived.
+
+Names
+-----
+
+================================ ==============================================
+item                             name
+================================ ==============================================
+level, top module, sign-off      ``heron_gru``, one flat level
+clock                            ``clk``
+reset                            ``rst_n``, active low, synchronous
+modes                            ``func`` (1.0 ns) and ``shift`` (10 ns, ``scan_en`` high)
+size parameter                   ``COLUMNS``, default 8, legal 6 to 10
+port prefixes                    ``wt_``, ``corr_``, ``halo_in_``, ``halo_out_``, ``feat_``, ``hid_``, ``scan_``
+================================ ==============================================
+
+Because ``heron_gru`` is one flat level, the timing that ``signoff`` reports is
+the flat timing of the block. No hierarchy needs a timing view of its own.
+
+Units
+-----
+
+============================ ============================================================ ==========
+unit                         contents                                                     plan cells
+============================ ============================================================ ==========
+ports and packet decoding    five port interfaces with registered valid/ready, header     4,000
+                             decoding on feature, correlation and halo ports,
+                             configuration registers, 16 x 40 weight FIFO, credit return
+operand collector            word select over the eight read buses, byte select with      8,000
+                             halo merge, next-window registers
+MAC array                    ``COLUMNS`` lanes x 5 signed 8x8 multipliers, five-product   21,000
+                             sum, one-cycle 24-bit accumulate with clear, 8 accumulators
+                             and a capture bank per lane, weight broadcast registers
+requantizer                  one shared scale, shift, round and saturate, ReLU, sigmoid   4,500
+                             and tanh tables, result buffer for 8 x ``COLUMNS`` values
+combine and write-back       r*h, h + z(q - h), read-modify-write of 256-bit words        2,500
+sequencer                    loop counters, SRAM addresses and slot arbitration, phases,  3,000
+                             halo and hidden-state streaming, clock-gate enables
+============================ ============================================================ ==========
+
+Clock gates and setup repair add a few thousand cells, and hold repair on the
+2,128 SRAM inputs more, unless the SRAMs are clocked early (see Timing). The
+cells measured per unit after synthesis are in runs/.
+
+Schedule and throughput
+-----------------------
+
+The MAC array has ``COLUMNS`` lanes of 5 taps. Each array cycle one weight beat
+(five INT8 weights) is broadcast to every lane, and each lane adds the sum of
+its five products to one of its 8 accumulators. A row is processed in
+NG = ceil(W / ``COLUMNS``) groups of pixels. The loop nest of a conv layer for
+one row is output block of 8 channels, pixel group, input channel (64), and
+output channel within the block (8), so one input window of 5 x ``COLUMNS``
+values is held for 8 cycles. A window needs at most five SRAM words, so no
+SRAM is read in more than 5 cycles of 8.
+
+For the full tile (W = 32, HT = 24) and ``COLUMNS`` 8, the array cycles per
+iteration are:
+
+======================================================== ============== ==========
+phase                                                    cycles per row per tile
+======================================================== ============== ==========
+encoder: 2 blocks x 4 groups x 11 input blocks x 8       704            16,896
+horizontal pass: 12 blocks x 4 groups x 64 x 8           24,576         589,824
+vertical pass                                            24,576         589,824
+total                                                                   1,196,544
+======================================================== ============== ==========
+
+That is 1,558 cycles per pixel. ``COLUMNS`` 6 and 7 take 6/4 and 5/4 as long.
+On top come the halo exchanges (about 1,300 cycles each for a full tile, one
+beat per cycle in and out), the first correlation row of each iteration (about
+210 cycles) and the write-back drain at the end of each phase (under 200
+cycles). Together they add roughly 4 cycles per pixel on a full tile. On the
+32 x 4 tile of the workload run the same fixed costs add about 20 cycles per
+pixel, which is why that run is held to the specification's limit of 1,600
+and not to 1,558.
+
+Memories
+--------
+
+Every SRAM is a fakeram7_256x256 (256 words of 256 bits, one port, read data
+one cycle after the address, no write mask), behind the wrapper
+``heron_sram``. A word holds one row of one channel, 32 pixels of 8 bits.
+
+====== ============================================================= ==========================
+SRAM   contents                                                      address
+====== ============================================================= ==========================
+H0-H2  hidden state h, channel 0-31, row 0-23                        index = 24 channel + row,
+                                                                     SRAM index / 256
+F0-F2  motion m (feature channels 0-15) and context c (16-31)        as H
+A      horizontal pass: column halos (channel, side, band) x 2 px    4 channel + 2 side + band
+       vertical pass: row halos (channel, row -2, -1, HT, HT+1)      4 channel + 2 (side-2) + r
+G      encoder: two correlation row buffers of 51 words              51 buffer + channel
+       horizontal pass: g = r*h and z of the current row             channel, 32 + channel
+       vertical pass: z of 3 rows and g of 5 rows in rings           32 (y mod 3) + channel,
+                                                                     96 + 32 (y mod 5) + channel
+====== ============================================================= ==========================
+
+A channel's 24 rows can straddle two H or F SRAMs (channel 10 holds indices
+240 to 263), so the collector selects the source SRAM for every word. A is
+exactly full in both passes and G in the vertical pass. Anything added to them
+needs a recount.
+
+An input port never writes an SRAM that the running phase still reads:
+``halo_in_ready`` is high only during a halo exchange, ``corr_ready`` only
+while the current encoder needs rows, and ``feat_ready`` only between frames.
+Write-back is in production order, and in ZR the four r blocks come before the
+four z blocks. Q(y) then finds g complete more than 2,000 array cycles after
+its last write, while each block's results are written within about 200
+cycles of its last MAC cycle.
+
+Clocks, reset, scan and gating
+------------------------------
+
+There is one clock, ``clk``. Scan shift uses the same port at 100 MHz with
+``scan_en`` high. Flops use a synchronous reset, because ASAP7 has no scan
+flop with an asynchronous reset. ``rst_n`` is registered at the port and
+passes through a two-stage tree whose last stage is replicated for each unit.
+The minimum reset length of 4 cycles covers the three-cycle tree with one
+cycle of margin.
+
+Full scan: every flop but the SRAMs' contents is on one of 8 chains. Synthesis
+maps flops to DFFHQN, with DFFHQx4 on the don't-use list because it has no
+scan twin. The scan stage swaps each DFFHQN for the SDFH of the same drive,
+which also has only a QN output, and stitches the chains by placement. Scan
+ports are declared in the RTL with the outputs tied low.
+
+Clock gates are the kit's ICG cells behind ``heron_clock_gate``, with their
+test enable on ``scan_en``. The wrapper holds the gate open while its local
+reset is asserted, since synchronous-reset flops behind a closed gate would
+never see their reset. Gating follows the work: each MAC lane (its weight and
+operand registers, products, accumulators and capture bank), the requantizer,
+the combine and write-back, each port's logic behind its edge registers, and
+the sequencer's idle state have their own gates. The edge capture registers
+of every input port run on the free clock, because a valid that arrives 400
+to 650 ps into the cycle cannot drive a registered enable. From the weight
+FIFO inward, enables are computed a cycle early and registered next to their
+gate, on the free clock, resetting to 1.
+
+At partial load (one weight beat in three) the array waits two cycles in
+three, and at idle the block waits on halos and correlation samples. Stalled
+and inactive lanes then toggle neither clocks nor operands, which the power
+targets (idle at most 15 % and partial at most 45 % of full load) depend on.
+
+Timing
+------
+
+Setup is closed at SS with 30 ps uncertainty and 5 % OCV, hold at SS and FF
+with 10 ps. The fakeram view is one typical-only table used at every corner,
+so it carries a 10 % derate, and every figure that rests on it is an
+estimate.
+
+========================================= =====================================================
+path                                      plan
+========================================= =====================================================
+``wt_data`` to capture flop               650 ps budget leaves 350 ps, less 30 ps uncertainty and
+                                          about 20 ps setup: no logic, flops at the north pins
+weight broadcast to 5 x ``COLUMNS``       FIFO output register, then broadcast registers
+multipliers                               replicated per lane
+SRAM read to window                       218 ps clock-to-output (240 ps with the 10 % derate),
+                                          register right after the word select
+lane accumulate                           products registered, then the five-product sum and
+                                          the 24-bit add with clear in one cycle
+read buses into the collector             short and straight from the pin edges that face it
+clock-gate enables                        registered next to the gate
+SRAM inputs                               50 ps hold at every corner: SRAM clock pins about
+                                          60 ps ahead of the flops that drive them
+========================================= =====================================================
+
+The SRAM clock plan trades 60 ps of the input paths (address and write data
+from a flop, about 940 - 60 - 50 setup = 830 ps) for 60 ps more on the read
+path (about 1,000 - 240 + 60 = 820 ps to the word-select register) and avoids
+most of the hold buffers that the 2,128 SRAM inputs would otherwise need.
+SLVT cells are kept to at most 32 % of all cells, by mapping with LVT and RVT
+and leaving SLVT to repair.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 wide to 1 high, sized for 54 % utilization. With
+about 7,700 um2 of standard cells (50,000 cells) and 8 x 33.25 x 84 um =
+22,344 um2 of SRAM, the core is (7,700 + 22,344) / 0.54 = 55,600 um2, about
+289 x 193 um. The flow computes the outline from the synthesized area. The
+outline is fixed at RTL freeze.
+
+::
+
+            north: wt_ (centre)
+   +----------------------------------------------------+
+   | H2 |strip| H0 |  weight FIFO, broadcast   | F0 |strip| F2 |
+   | MY |     | MY |  MAC array (lanes W to E) | R0 |     | R0 |
+   |----|     |----|  operand collector        |----|     |----|
+   | G  |     | H1 |  requantizer, combine     | F1 |     | A  |
+   | MY |     | MY |  sequencer                | R0 |     | R0 |
+   +----------------------------------------------------+
+   west: corr_     south: feat_, hid_, scan_, clk, rst_n     east: halo_
+
+The SRAMs stand in four columns of two, 168 um high, with their pins toward
+the centre: the west columns mirrored (pins east), the east columns
+unmirrored (pins west). The outer columns sit flush with the core edge, and a
+logic strip of about 25 um lies between each outer column's pins and the
+inner column's back, which leaves about 289 - 4 x 33.25 - 2 x 25 = 106 um for
+the centre. Buses from the strips cross the inner columns on M6, since the
+SRAMs block only M1 to M4. G sits next to the correlation port and A next to
+the halo port. West and east pins are on M6, above the SRAMs' obstructions,
+with a few um between die and core edge, because a pin on M4 in front of a
+flush SRAM column has no way in. Signals stay on M1 to M7.
+
+Power grid
+----------
+
+The grid is a mesh up to M9, fed at the block's top-layer pins, with M1
+rails, and straps on the upper layers that cross the SRAMs. It is sized for
+the specification's 3 % static drop per rail at 4 mW per SRAM.
+
+Verification
+------------
+
+The reference model and the testbench are described in doc/verification.rst,
+and the findings of the design review with their tests in
+doc/design_review.rst.
