@@ -47,8 +47,107 @@ specification, not copied from the model.
 Runs
 ----
 
-=================== ===========================================================================
-run                 what it checks
-=================== ===========================================================================
-to be completed
-=================== ===========================================================================
+The testbench runs one case per run, chosen by ``+test``, and reads it from
+``tests/cases/`` relative to the project root. The clock period comes from
+``+period_ns``. It samples the outputs and drives the inputs at the falling
+edge of ``clk``. Every source offers its next beat as early as it can, so the
+next pass's halo words, the next iteration's correlation rows and the next
+frame's load all wait at the port. Every ``hid_`` and ``halo_out_`` beat is
+compared in order with the case's expected beat, and the first mismatch ends
+the run with the port, the beat index, its place in the packet, the expected
+and the received beat, and BENCH FAIL.
+
+These checks are made in every run:
+
+- Reset. Every reset is exactly 4 cycles long. Counting edges from the first
+  one that samples ``rst_n`` high as edge 0, every ready and valid output and
+  ``wt_credit`` must be low after each edge from the third edge after
+  ``rst_n`` is first sampled low up to edge 3. The ``wt_credit`` grant must
+  rise after edge 4 or 5 and stay high for 16 cycles in a row, and
+  ``feat_ready`` must be high after edge 5 at the latest.
+- Output beats. ``hid_valid`` and ``halo_out_valid`` must not fall, and their
+  data must not change, before the beat moves.
+- Credits. The weight source starts with no credits, counts a credit from the
+  cycle after it sees ``wt_credit``, and sends only when it holds one. It must
+  never hold more than 16. It waits for the last ``hid_`` beat of a frame
+  before it sends the next frame's weights, and must then hold exactly 16
+  again. In ``config`` and ``stalls`` it runs on into the next frame instead,
+  and the count of 16 is checked at the end of the run.
+- Phase order, judged from the beats that have moved at the ports.
+  ``feat_ready`` may be high only between frames, ``corr_ready`` only once the
+  frame is loaded and the previous iteration's vertical exchange is complete,
+  a halo exchange (``halo_in_ready`` or ``halo_out_valid``) only once its
+  iteration's rows, encoder weights and previous ``hid_`` packet are complete,
+  or, for the vertical exchange, once the horizontal one is, and ``hid_valid``
+  only once the iteration's weights and halos have moved. A phase that can
+  start while the last windows of the phase before it are still in the array
+  (``corr_ready`` and the vertical exchange) gets a margin of 64 weight beats.
+- End of the case. All input beats must have been taken, and no output beat
+  may follow the last expected one for 200 cycles.
+- Watchdog. A cycle limit derived from the case's beat counts, and a limit of
+  20,000 cycles without any beat or credit at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 50 20
+
+   * - run
+     - case
+     - what it checks
+     - covers
+   * - ``+test=workload``
+     - workload
+     - Iteration 0 at full rate, giving ``FIGURE cycles_per_pixel`` from the
+       first accepted correlation beats of iterations 0 and 1. Then partial
+       load, with at most one weight beat in three cycles for 30,000 cycles
+       from iteration 1's first correlation beat, and idle, with ``halo_in_``
+       held back for 10,000 cycles at iteration 1's vertical exchange. Prints
+       the windows ``full``, ``partial`` and ``idle`` as ``FIGURE *_start_ns``
+       and ``*_end_ns`` for the power analysis.
+     - R1, R3, R8
+   * - ``+test=config``
+     - config
+     - Four frames back to back with new geometry, iteration count and
+       scales (2 x 2, 32 x 2, 13 x 3, 6 x 17), with the next frame's load,
+       rows and weights offered early.
+     - S1
+   * - ``+test=borders``
+     - borders
+     - Each border flag alone, all four and none.
+     - none
+   * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
+     - stalls
+     - Random valid gaps on every source, the weight source included, and
+       random ready drops on ``hid_ready`` and ``halo_out_ready``. Each port
+       draws a new rate (0, 20, 50 or 90 %) every 256 cycles.
+     - R1
+   * - ``+test=reset``
+     - reset
+     - Resets during the credit grant, in each of the five cycles after the
+       first weight beat, during the feature load, with correlation beats in
+       flight, during the first halo exchange and during ``hid_`` streaming.
+       After each one the weight source is reset with the block and every
+       input offers a beat in the first cycle with ``rst_n`` high. Both frames
+       then run and are checked in full.
+     - R1, R2
+   * - ``+test=ties``
+     - ties
+     - Combine rounding ties with h of both signs.
+     - S3
+   * - ``+test=halo_order``
+     - halo_order
+     - East halos before west in the horizontal pass, north and south
+       interleaved in the vertical pass.
+     - R4, R5
+   * - ``+test=long``
+     - long_8x24
+     - Two frames of 8 x 24, two iterations each: the vertical schedule, ring
+       reuse in G, the second row band and the return to the encoder.
+     - S1, S2
+   * - ``+test=full``
+     - full_tile
+     - One 32 x 24 iteration.
+     - S2
+
+Every case has random nonzero pad weights in encoder block 10 (R6), and every
+run offers the next pass's halos as early as it can (R4).
