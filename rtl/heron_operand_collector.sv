@@ -34,6 +34,7 @@ module heron_operand_collector
   logic      s2_valid_q;
   logic      s3_valid_q;
   logic      s1_read_q;
+  logic      s2_read_q;
   logic [4:0] s3_write_q;
   fetch_op_t s1_q;
   fetch_op_t s2_q;
@@ -53,7 +54,7 @@ module heron_operand_collector
 
   heron_clock_gate u_word_gate (
     .clk        (clk),
-    .enable     (s1_read_q),
+    .enable     (s2_read_q),
     .reset      (reset),
     .test_enable(scan_en),
     .gated_clk  (word_clk)
@@ -84,12 +85,14 @@ module heron_operand_collector
       s2_valid_q <= 1'b0;
       s3_valid_q <= 1'b0;
       s1_read_q <= 1'b0;
+      s2_read_q <= 1'b0;
       s3_write_q <= '0;
     end else begin
       s1_valid_q <= op_valid;
       s2_valid_q <= s1_valid_q;
       s3_valid_q <= s2_valid_q;
       s1_read_q <= op_valid && op.read;
+      s2_read_q <= s1_read_q;
       s3_write_q <= s2_write;
     end
   end
@@ -104,8 +107,8 @@ module heron_operand_collector
   logic [255:0] word_q;
 
   always_ff @(posedge word_clk) begin
-    if (s1_read_q) begin
-      word_q <= read_data[s1_q.sram];
+    if (s2_read_q) begin
+      word_q <= read_data[s2_q.sram];
     end
   end
 
