@@ -69,10 +69,16 @@ These checks are made in every run:
   data must not change, before the beat moves.
 - Credits. The weight source starts with no credits, counts a credit from the
   cycle after it sees ``wt_credit``, and sends only when it holds one. It must
-  never hold more than 16. It waits for the last ``hid_`` beat of a frame
-  before it sends the next frame's weights, and must then hold exactly 16
-  again. In ``config`` and ``stalls`` it runs on into the next frame instead,
-  and the count of 16 is checked at the end of the run.
+  never hold more than 16, and every credit after the grant must answer a beat
+  that was sent. It waits for the last ``hid_`` beat of a frame before it
+  sends the next frame's weights. All 16 credits must be back within 23
+  cycles of the frame's last weight beat (16 queued pops, the 3-cycle bound
+  and 4 cycles of capture and FIFO write), and again at the last ``hid_`` beat.
+  In ``config`` and ``stalls`` the source runs on into the next frame instead,
+  and these counts are checked at the end of the run. Pops cannot be seen at
+  the ports, so the 3-cycle bound itself is checked where the FIFO runs empty:
+  in the partial-load phase of ``workload``, at least 90 % of the beats must
+  get their credit within 7 cycles of being sent.
 - Phase order, judged from the beats that have moved at the ports.
   ``feat_ready`` may be high only between frames, ``corr_ready`` only once the
   frame is loaded and the previous iteration's vertical exchange is complete,
@@ -150,4 +156,6 @@ These checks are made in every run:
      - S2
 
 Every case has random nonzero pad weights in encoder block 10 (R6), and every
-run offers the next pass's halos as early as it can (R4).
+run offers the next pass's halos as early as it can (R4). The ten runs take
+about 25 s of processor time together on the RTL, ``long`` and ``full`` about
+4.5 s each.

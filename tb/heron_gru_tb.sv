@@ -33,6 +33,18 @@ module heron_gru_tb;
   // of a memory while the final windows are still in the array.
   localparam int WEIGHT_SLACK = 64;
 
+  // After a frame's last weight beat the array pops at most 16 queued beats,
+  // one a cycle, and the last credit follows its pop within 3 cycles. We
+  // allow 4 more for the edge capture and FIFO write.
+  localparam int DRAIN_CYCLES = CREDITS + 3 + 4;
+
+  // At partial load the FIFO runs empty, so a beat is popped as soon as it
+  // arrives and its credit must follow within 3 cycles, plus the same 4 for
+  // capture and FIFO write. Beats held up at a phase boundary are late, so we
+  // ask this of 90 % of the window's beats.
+  localparam int STARVED_CREDIT_CYCLES = 3 + 4;
+  localparam int STARVED_PERCENT = 90;
+
   localparam int WORKLOAD_PARTIAL_CYCLES = 30000;
   localparam int WORKLOAD_IDLE_CYCLES = 10000;
   localparam int QUIET_LIMIT = 20000;
@@ -430,6 +442,12 @@ module heron_gru_tb;
   bit feat_ready_seen;
   longint last_weight_cycle;
   longint first_weight_cycle;
+  longint drain_cycle;
+  longint weight_send_cycles [$];
+  bit weight_send_partial [$];
+  int credits_seen;
+  int partial_beats;
+  int partial_prompt;
 
   bit hid_waiting, halo_out_waiting;
   logic [63:0] hid_held, halo_out_held;
@@ -480,6 +498,12 @@ module heron_gru_tb;
     feat_ready_seen = 0;
     last_weight_cycle = -100;
     first_weight_cycle = -1;
+    drain_cycle = -1;
+    weight_send_cycles.delete();
+    weight_send_partial.delete();
+    credits_seen = 0;
+    partial_beats = 0;
+    partial_prompt = 0;
     hid_waiting = 0;
     halo_out_waiting = 0;
     partial_active = 0;
@@ -722,6 +746,8 @@ module heron_gru_tb;
         if (allowed) begin
           wt_valid = 1'b1;
           wt_data = patterns[weight_order[weight_sent]];
+          weight_send_cycles.push_back(cycle);
+          weight_send_partial.push_back(partial_active);
           credits--;
           weight_sent++;
           last_weight_cycle = cycle;
@@ -729,6 +755,9 @@ module heron_gru_tb;
             first_weight_cycle = cycle;
           while (weight_frame < frames && weight_sent >= weight_frame_end[weight_frame])
             weight_frame++;
+          if (weight_sent == weight_order.size()
+              || (weight_hold_back && weight_sent == weight_frame_end[weight_frame-1]))
+            drain_cycle = cycle + DRAIN_CYCLES;
           moved = 1;
         end else begin
           wt_valid = 1'b0;
@@ -736,13 +765,31 @@ module heron_gru_tb;
             wt_data = {$urandom, $urandom};
         end
       end
+      // Credits after the grant answer the beats in the order sent
       if (wt_credit) begin
+        credits_seen++;
+        if (credits_seen > CREDITS) begin
+          longint sent_cycle;
+          bit sent_partial;
+          if (weight_send_cycles.size() == 0)
+            fail("wt_credit returned a credit for a beat that was never sent");
+          sent_cycle = weight_send_cycles.pop_front();
+          sent_partial = weight_send_partial.pop_front();
+          if (sent_partial) begin
+            partial_beats++;
+            if (cycle - sent_cycle <= STARVED_CREDIT_CYCLES)
+              partial_prompt++;
+          end
+        end
         credits++;
         moved = 1;
         if (credits > CREDITS)
           fail($sformatf("the source holds %0d credits, more than the FIFO depth", credits));
       end
       credit_before = wt_credit;
+      if (cycle == drain_cycle && credits != CREDITS)
+        fail($sformatf("the source holds %0d credits %0d cycles after the last weight beat of frame %0d, expected 16",
+                       credits, DRAIN_CYCLES, weight_frame - 1));
 
       // Output sinks
       hid_ready = !(random_stalls && chance(hid_drop));
@@ -896,6 +943,11 @@ module heron_gru_tb;
           span = corr_first_cycle[1] - corr_first_cycle[0];
           if (idle_state != 3)
             fail("the idle phase did not complete");
+          $display("partial load: %0d of %0d credits within %0d cycles of their beat",
+                   partial_prompt, partial_beats, STARVED_CREDIT_CYCLES);
+          if (partial_beats == 0 || partial_prompt * 100 < partial_beats * STARVED_PERCENT)
+            fail($sformatf("only %0d of %0d credits at partial load came within %0d cycles of their beat",
+                           partial_prompt, partial_beats, STARVED_CREDIT_CYCLES));
           $display("FIGURE cycles_per_pixel %0d", (span + pixels / 2) / pixels);
           $display("FIGURE full_start_ns %0d", longint'(full_start_ns + 0.5));
           $display("FIGURE full_end_ns %0d", longint'(full_end_ns + 0.5));
@@ -904,9 +956,11 @@ module heron_gru_tb;
           $display("FIGURE idle_start_ns %0d", longint'(idle_start_ns + 0.5));
           $display("FIGURE idle_end_ns %0d", longint'(idle_end_ns + 0.5));
         end
-        $display("%0d cycles, %0d hid_ and %0d halo_out_ beats checked", cycle, hid_total, halo_out_total);
-        $display("BENCH PASS");
-        $finish;
+        if (!failed) begin
+          $display("%0d cycles, %0d hid_ and %0d halo_out_ beats checked", cycle, hid_total, halo_out_total);
+          $display("BENCH PASS");
+          $finish;
+        end
       end
     end else begin
       // Group reset: sources and sinks are idle while rst_n is low
