@@ -39,31 +39,129 @@ module heron_fetch_sequencer
   output logic [COLUMNS-1:0] window_lanes,
   output logic               window_busy,
 
+  output logic               gate_enable,
   output logic               done,
   output logic [4:0]         rows_released
 );
 
-  // Free-running state
-  logic active_q;
-  logic done_q;
-  logic window_busy_q;
+  // Loop state
+  typedef struct packed {
+    logic [1:0] pass;
+    job_t       job;
+    logic [4:0] row;
+    logic [4:0] zr_row;
+    logic [4:0] q_row;
+    logic [2:0] block;
+    logic [2:0] group;
+    logic [5:0] group_base;
+    logic [5:0] input_channel;
+    logic [5:0] input_times5;
+    logic [2:0] op;
+  } loop_t;
 
-  // Loop state behind the gate
-  logic [1:0] pass_q;
-  job_t       job_q;
-  logic [4:0] row_q;
-  logic [4:0] zr_row_q;
-  logic [4:0] q_row_q;
-  logic [2:0] block_q;
-  logic [2:0] group_q;
-  logic [5:0] group_base_q;
-  logic [5:0] input_q;
-  logic [5:0] input_times5_q;
-  logic [2:0] op_q;
-  logic       in_window_q;
+  // SRAM read and collector op of one loop position
+  typedef struct packed {
+    fetch_op_t  op;
+    logic [7:0] address;
+  } request_t;
+
+  function automatic request_t request_of(loop_t loop, logic [5:0] tile_width, logic [4:0] tile_height, logic [3:0] tile_border);
+    request_t          request;
+    logic              gated_source;
+    logic [5:0]        channel;
+    logic signed [6:0] tap_row;
+    logic              tap_in_tile;
+    logic [4:0]        tap_row_index;
+    logic [2:0]        ring_slot;
+    logic [9:0]        index;
+    logic [5:0]        east_reach;
+    logic [5:0]        encoder_channel;
+
+    channel = loop.input_channel;
+    gated_source = (loop.job == JOB_Q) && !channel[5];
+    tap_row = $signed({2'b00, loop.row}) + $signed({4'b0000, loop.op}) - 7'sd2;
+    tap_in_tile = (tap_row >= 7'sd0) && (tap_row < $signed({2'b00, tile_height}));
+    tap_row_index = tap_row[4:0];
+    ring_slot = 3'(tap_row_index % 5'd5);
+    index = word_index(channel[4:0], (loop.pass == PASS_VERTICAL) ? tap_row_index : loop.row);
+    east_reach = loop.group_base + 6'(COLUMNS + 1);
+    encoder_channel = loop.input_times5 + {3'b000, loop.op};
+
+    request = '0;
+    request.op.tap = loop.op;
+    request.op.position = loop.row[3:0];
+    request.op.group = loop.group;
+    request.op.group_base = loop.group_base;
+    request.op.last = (loop.pass == PASS_HORIZONTAL) ? (loop.op == 3'd2) : (loop.op == 3'd4);
+    request.op.sram = SRAM_G;
+
+    case (loop.pass)
+      PASS_ENCODER: begin
+        request.op.kind = FETCH_TAP;
+        request.op.read = (encoder_channel <= 6'd50);
+        request.address = (loop.row[0] ? 8'd51 : 8'd0) + {2'b00, encoder_channel};
+      end
+
+      PASS_HORIZONTAL: begin
+        case (loop.op)
+          3'd0: begin
+            request.op.kind = FETCH_WEST;
+            request.op.read = (loop.group == 3'd0) && !tile_border[0] && !gated_source;
+            request.op.sram = SRAM_A;
+            request.address = {channel, 1'b0, loop.row[4]};
+          end
+          3'd1: begin
+            request.op.kind = FETCH_EAST;
+            request.op.read = (east_reach >= tile_width) && !tile_border[1] && !gated_source;
+            request.op.sram = SRAM_A;
+            request.address = {channel, 1'b1, loop.row[4]};
+          end
+          default: begin
+            request.op.kind = FETCH_ROW;
+            request.op.read = 1'b1;
+            if (gated_source) begin
+              request.address = {2'b00, channel};
+            end else begin
+              request.op.sram = (channel[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
+              request.address = index[7:0];
+            end
+          end
+        endcase
+      end
+
+      default: begin
+        request.op.kind = FETCH_TAP;
+        if (tap_in_tile) begin
+          request.op.read = 1'b1;
+          if (gated_source) begin
+            request.address = {ring_slot + 3'd3, channel[4:0]};
+          end else begin
+            request.op.sram = (channel[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
+            request.address = index[7:0];
+          end
+        end else if (tap_row < 7'sd0) begin
+          request.op.read = !tile_border[2] && !gated_source;
+          request.op.sram = SRAM_A;
+          request.address = {channel, 1'b0, tap_row[0]};
+        end else begin
+          request.op.read = !tile_border[3] && !gated_source;
+          request.op.sram = SRAM_A;
+          request.address = {channel, 1'b1, (tap_row_index == tile_height) ? 1'b0 : 1'b1};
+        end
+      end
+    endcase
+    return request;
+  endfunction
+
+  logic     active_q;
+  logic     done_q;
+  logic     window_busy_q;
+  logic     in_window_q;
+  loop_t    loop_q;
+  loop_t    loop_d;
+  request_t request_q;
   logic [4:0] rows_released_q;
-
-  logic gated_clk;
+  logic     gated_clk;
 
   heron_clock_gate u_gate (
     .clk        (clk),
@@ -76,13 +174,11 @@ module heron_fetch_sequencer
   // Window start and op emission
   logic row_ready;
   logic emit;
-  logic op_last;
   logic window_end;
 
-  assign row_ready = (job_q != JOB_ENCODER) || (rows_available > row_q);
+  assign row_ready = (loop_q.job != JOB_ENCODER) || (rows_available > loop_q.row);
   assign emit = active_q && (in_window_q || (!window_busy_q && row_ready));
-  assign op_last = (pass_q == PASS_HORIZONTAL) ? (op_q == 3'd2) : (op_q == 3'd4);
-  assign window_end = emit && op_last;
+  assign window_end = emit && request_q.op.last;
 
   // Loop limits
   logic last_input;
@@ -91,12 +187,12 @@ module heron_fetch_sequencer
   logic job_end;
 
   always_comb begin
-    last_input = (job_q == JOB_ENCODER) ? (input_q == 6'd10) : (input_q == 6'd63);
-    last_group = (group_q == group_count - 3'd1);
-    case (job_q)
-      JOB_ENCODER: last_block = (block_q == 3'd1);
-      JOB_ZR:      last_block = (block_q == 3'd7);
-      default:     last_block = (block_q == 3'd3);
+    last_input = (loop_q.job == JOB_ENCODER) ? (loop_q.input_channel == 6'd10) : (loop_q.input_channel == 6'd63);
+    last_group = (loop_q.group == group_count - 3'd1);
+    case (loop_q.job)
+      JOB_ENCODER: last_block = (loop_q.block == 3'd1);
+      JOB_ZR:      last_block = (loop_q.block == 3'd7);
+      default:     last_block = (loop_q.block == 3'd3);
     endcase
   end
 
@@ -111,14 +207,57 @@ module heron_fetch_sequencer
   logic       phase_end;
 
   always_comb begin
-    zr_row_next = zr_row_q + ((job_q == JOB_ZR) ? 5'd1 : 5'd0);
-    q_row_next = q_row_q + ((job_q == JOB_Q) ? 5'd1 : 5'd0);
-    zr_limit = {1'b0, q_row_next} + ((pass_q == PASS_VERTICAL) ? 6'd3 : 6'd1);
+    zr_row_next = loop_q.zr_row + ((loop_q.job == JOB_ZR) ? 5'd1 : 5'd0);
+    q_row_next = loop_q.q_row + ((loop_q.job == JOB_Q) ? 5'd1 : 5'd0);
+    zr_limit = {1'b0, q_row_next} + ((loop_q.pass == PASS_VERTICAL) ? 6'd3 : 6'd1);
     next_is_zr = (zr_row_next < height) && ({1'b0, zr_row_next} < zr_limit);
-    if (job_q == JOB_ENCODER) begin
-      phase_end = (row_q == height - 5'd1);
+    if (loop_q.job == JOB_ENCODER) begin
+      phase_end = (loop_q.row == height - 5'd1);
     end else begin
       phase_end = (q_row_next == height);
+    end
+  end
+
+  // Loop advance
+  always_comb begin
+    loop_d = loop_q;
+    if (start) begin
+      loop_d = '0;
+      loop_d.pass = start_pass;
+      loop_d.job = (start_pass == PASS_ENCODER) ? JOB_ENCODER : JOB_ZR;
+    end else if (emit) begin
+      if (!request_q.op.last) begin
+        loop_d.op = loop_q.op + 3'd1;
+      end else begin
+        loop_d.op = '0;
+        if (!last_input) begin
+          loop_d.input_channel = loop_q.input_channel + 6'd1;
+          loop_d.input_times5 = loop_q.input_times5 + 6'd5;
+        end else begin
+          loop_d.input_channel = '0;
+          loop_d.input_times5 = '0;
+          if (!last_group) begin
+            loop_d.group = loop_q.group + 3'd1;
+            loop_d.group_base = loop_q.group_base + 6'(COLUMNS);
+          end else begin
+            loop_d.group = '0;
+            loop_d.group_base = '0;
+            if (!last_block) begin
+              loop_d.block = loop_q.block + 3'd1;
+            end else begin
+              loop_d.block = '0;
+              if (loop_q.job == JOB_ENCODER) begin
+                loop_d.row = loop_q.row + 5'd1;
+              end else begin
+                loop_d.zr_row = zr_row_next;
+                loop_d.q_row = q_row_next;
+                loop_d.job = next_is_zr ? JOB_ZR : JOB_Q;
+                loop_d.row = next_is_zr ? zr_row_next : q_row_next;
+              end
+            end
+          end
+        end
+      end
     end
   end
 
@@ -144,70 +283,25 @@ module heron_fetch_sequencer
     end
   end
 
-  // Loop counters
+  // Loop counters and the request of the next op. The request is computed
+  // from the next loop state and registered, so that a read leaves for the SRAM
+  // straight from a flop.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      pass_q <= PASS_ENCODER;
-      job_q <= JOB_ENCODER;
-      row_q <= '0;
-      zr_row_q <= '0;
-      q_row_q <= '0;
-      block_q <= '0;
-      group_q <= '0;
-      group_base_q <= '0;
-      input_q <= '0;
-      input_times5_q <= '0;
-      op_q <= '0;
+      loop_q <= '0;
       in_window_q <= 1'b0;
       rows_released_q <= '0;
-    end else if (start) begin
-      pass_q <= start_pass;
-      job_q <= (start_pass == PASS_ENCODER) ? JOB_ENCODER : JOB_ZR;
-      row_q <= '0;
-      zr_row_q <= '0;
-      q_row_q <= '0;
-      block_q <= '0;
-      group_q <= '0;
-      group_base_q <= '0;
-      input_q <= '0;
-      input_times5_q <= '0;
-      op_q <= '0;
-      in_window_q <= 1'b0;
-      rows_released_q <= '0;
-    end else if (emit) begin
-      if (!op_last) begin
-        op_q <= op_q + 3'd1;
-        in_window_q <= 1'b1;
-      end else begin
-        op_q <= '0;
+      request_q <= '0;
+    end else begin
+      loop_q <= loop_d;
+      request_q <= request_of(loop_d, width, height, border);
+      if (start) begin
         in_window_q <= 1'b0;
-        if (!last_input) begin
-          input_q <= input_q + 6'd1;
-          input_times5_q <= input_times5_q + 6'd5;
-        end else begin
-          input_q <= '0;
-          input_times5_q <= '0;
-          if (!last_group) begin
-            group_q <= group_q + 3'd1;
-            group_base_q <= group_base_q + 6'(COLUMNS);
-          end else begin
-            group_q <= '0;
-            group_base_q <= '0;
-            if (!last_block) begin
-              block_q <= block_q + 3'd1;
-            end else begin
-              block_q <= '0;
-              if (job_q == JOB_ENCODER) begin
-                row_q <= row_q + 5'd1;
-                rows_released_q <= rows_released_q + 5'd1;
-              end else begin
-                zr_row_q <= zr_row_next;
-                q_row_q <= q_row_next;
-                job_q <= next_is_zr ? JOB_ZR : JOB_Q;
-                row_q <= next_is_zr ? zr_row_next : q_row_next;
-              end
-            end
-          end
+        rows_released_q <= '0;
+      end else if (emit) begin
+        in_window_q <= !request_q.op.last;
+        if (job_end && (loop_q.job == JOB_ENCODER)) begin
+          rows_released_q <= rows_released_q + 5'd1;
         end
       end
     end
@@ -218,121 +312,29 @@ module heron_fetch_sequencer
 
   always_comb begin
     for (int p = 0; p < COLUMNS; p++) begin
-      lanes[p] = ({1'b0, group_base_q} + 7'(p)) < {1'b0, width};
+      lanes[p] = ({1'b0, loop_q.group_base} + 7'(p)) < {1'b0, width};
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (emit && !in_window_q) begin
-      window_block.job <= job_q;
-      window_block.vertical <= (pass_q == PASS_VERTICAL);
-      window_block.row <= row_q;
-      window_block.block <= block_q;
-      window_block.group <= group_q;
-      window_first <= (input_q == 6'd0);
+      window_block.job <= loop_q.job;
+      window_block.vertical <= (loop_q.pass == PASS_VERTICAL);
+      window_block.row <= loop_q.row;
+      window_block.block <= loop_q.block;
+      window_block.group <= loop_q.group;
+      window_first <= (loop_q.input_channel == 6'd0);
       window_last <= last_input;
       window_lanes <= lanes;
     end
   end
 
-  // Read of the current op
-  logic              gated_source;
-  logic [5:0]        channel;
-  logic signed [6:0] tap_row;
-  logic              tap_in_tile;
-  logic [4:0]        tap_row_index;
-  logic [2:0]        ring_slot;
-  logic [9:0]        index;
-  logic [4:0]        index_row;
-  logic [5:0]        east_reach;
-  logic [5:0]        encoder_channel;
-
-  assign channel = input_q;
-  assign gated_source = (job_q == JOB_Q) && !channel[5];
-  assign tap_row = $signed({2'b00, row_q}) + $signed({4'b0000, op_q}) - 7'sd2;
-  assign tap_in_tile = (tap_row >= 7'sd0) && (tap_row < $signed({2'b00, height}));
-  assign tap_row_index = tap_row[4:0];
-  assign ring_slot = 3'(tap_row_index % 5'd5);
-  assign index_row = (pass_q == PASS_VERTICAL) ? tap_row_index : row_q;
-  assign index = word_index(channel[4:0], index_row);
-  assign east_reach = group_base_q + 6'(COLUMNS + 1);
-  assign encoder_channel = input_times5_q + {3'b000, op_q};
-
-  always_comb begin
-    op = '0;
-    op.tap = op_q;
-    op.position = row_q[3:0];
-    op.group = group_q;
-    op.group_base = group_base_q;
-    op.last = op_last;
-    read_address = '0;
-    read_sram = SRAM_G;
-    op.read = 1'b0;
-
-    case (pass_q)
-      PASS_ENCODER: begin
-        op.kind = FETCH_TAP;
-        op.read = (encoder_channel <= 6'd50);
-        read_sram = SRAM_G;
-        read_address = (row_q[0] ? 8'd51 : 8'd0) + {2'b00, encoder_channel};
-      end
-
-      PASS_HORIZONTAL: begin
-        case (op_q)
-          3'd0: begin
-            op.kind = FETCH_WEST;
-            op.read = (group_q == 3'd0) && !border[0] && !gated_source;
-            read_sram = SRAM_A;
-            read_address = {channel, 1'b0, row_q[4]};
-          end
-          3'd1: begin
-            op.kind = FETCH_EAST;
-            op.read = (east_reach >= width) && !border[1] && !gated_source;
-            read_sram = SRAM_A;
-            read_address = {channel, 1'b1, row_q[4]};
-          end
-          default: begin
-            op.kind = FETCH_ROW;
-            op.read = 1'b1;
-            if (gated_source) begin
-              read_sram = SRAM_G;
-              read_address = {2'b00, channel};
-            end else begin
-              read_sram = (channel[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
-              read_address = index[7:0];
-            end
-          end
-        endcase
-      end
-
-      default: begin
-        op.kind = FETCH_TAP;
-        if (tap_in_tile) begin
-          op.read = 1'b1;
-          if (gated_source) begin
-            read_sram = SRAM_G;
-            read_address = {ring_slot + 3'd3, channel[4:0]};
-          end else begin
-            read_sram = (channel[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
-            read_address = index[7:0];
-          end
-        end else if (tap_row < 7'sd0) begin
-          op.read = !border[2] && !gated_source;
-          read_sram = SRAM_A;
-          read_address = {channel, 1'b0, tap_row[0]};
-        end else begin
-          op.read = !border[3] && !gated_source;
-          read_sram = SRAM_A;
-          read_address = {channel, 1'b1, (tap_row_index == height) ? 1'b0 : 1'b1};
-        end
-      end
-    endcase
-
-    op.sram = read_sram;
-  end
-
   assign op_valid = emit;
-  assign read_valid = emit && op.read;
+  assign op = request_q.op;
+  assign read_valid = emit && request_q.op.read;
+  assign read_sram = request_q.op.sram;
+  assign read_address = request_q.address;
+  assign gate_enable = active_q | start;
   assign window_busy = window_busy_q;
   assign done = done_q;
   assign rows_released = rows_released_q;

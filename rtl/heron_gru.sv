@@ -230,6 +230,7 @@ module heron_gru
   // Window fetch and operand collector
   fetch_op_t          fetch_op;
   logic               fetch_op_valid;
+  logic               fetch_gate_enable;
   block_t             window_block;
   logic               window_first;
   logic               window_last;
@@ -262,6 +263,7 @@ module heron_gru
     .window_last   (window_last),
     .window_lanes  (window_lanes),
     .window_busy   (window_busy),
+    .gate_enable   (fetch_gate_enable),
     .done          (fetch_done),
     .rows_released (rows_released)
   );
@@ -273,7 +275,7 @@ module heron_gru
     .reset          (reset[4]),
     .scan_en        (scan_en),
     .width          (width),
-    .fetch_enable   (fetch_op_valid),
+    .fetch_enable   (fetch_gate_enable),
     .op_valid       (fetch_op_valid),
     .op             (fetch_op),
     .read_data      (read_data),
