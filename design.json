@@ -47,7 +47,18 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=borders",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=reset",
+      "+test=ties",
+      "+test=halo_order",
+      "+test=long",
+      "+test=full"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/heron_model.py",
