@@ -1,2 +1,5 @@
 include = "signoff/heron_gru.limits.toml"
 design = "design.json"
+
+[[macro]]
+name = "fakeram7_256x256"
