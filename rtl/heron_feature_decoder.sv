@@ -211,8 +211,10 @@ module heron_feature_decoder
               end else begin
                 row_q <= row_q + 5'd1;
               end
-              if (packet_end) begin
-                state_q <= (state_q == LOAD_HIDDEN) ? LOAD_CONTEXT_HEADER : LOAD_CONFIG;
+              if (packet_end && (state_q == LOAD_HIDDEN)) begin
+                state_q <= LOAD_CONTEXT_HEADER;
+              end else if (packet_end) begin
+                state_q <= LOAD_CONFIG;
               end
             end
           end

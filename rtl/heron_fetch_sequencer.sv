@@ -224,7 +224,9 @@ module heron_fetch_sequencer
     if (start) begin
       loop_d = '0;
       loop_d.pass = start_pass;
-      loop_d.job = (start_pass == PASS_ENCODER) ? JOB_ENCODER : JOB_ZR;
+      if (start_pass != PASS_ENCODER) begin
+        loop_d.job = JOB_ZR;
+      end
     end else if (emit) begin
       if (!request_q.op.last) begin
         loop_d.op = loop_q.op + 3'd1;
@@ -251,8 +253,13 @@ module heron_fetch_sequencer
               end else begin
                 loop_d.zr_row = zr_row_next;
                 loop_d.q_row = q_row_next;
-                loop_d.job = next_is_zr ? JOB_ZR : JOB_Q;
-                loop_d.row = next_is_zr ? zr_row_next : q_row_next;
+                if (next_is_zr) begin
+                  loop_d.job = JOB_ZR;
+                  loop_d.row = zr_row_next;
+                end else begin
+                  loop_d.job = JOB_Q;
+                  loop_d.row = q_row_next;
+                end
               end
             end
           end

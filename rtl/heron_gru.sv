@@ -525,13 +525,11 @@ module heron_gru
   assign halo_grant = port_grant_each[SRAM_A];
   assign correlation_grant = port_grant_each[SRAM_G];
 
-  // SRAMs
-  localparam int MEMORY_RESET [SRAM_COUNT] = '{6, 6, 6, 6, 6, 6, 7, 7};
-
+  // SRAMs, with H and F on one reset copy and A and G on another
   for (genvar k = 0; k < SRAM_COUNT; k++) begin : g_memory
     heron_memory_port u_memory (
       .clk                 (clk),
-      .reset               (reset[MEMORY_RESET[k]]),
+      .reset               (reset[(k < 6) ? 6 : 7]),
       .scan_en             (scan_en),
       .window_valid        (window_valid[k]),
       .window_address      (fetch_read_address),

@@ -139,8 +139,10 @@ module heron_write_back
         end
       end
       ROW_READ_TARGET: begin
-        if (request_grant) begin
-          state_next = has_operand_q ? ROW_READ_OPERAND : ROW_WAIT;
+        if (request_grant && has_operand_q) begin
+          state_next = ROW_READ_OPERAND;
+        end else if (request_grant) begin
+          state_next = ROW_WAIT;
         end
       end
       ROW_READ_OPERAND: begin
@@ -150,7 +152,11 @@ module heron_write_back
       end
       ROW_WAIT: begin
         if (target_landed_q && (operand_landed_q || !has_operand_q)) begin
-          state_next = combine_q ? ROW_COMBINE : ROW_MERGE;
+          if (combine_q) begin
+            state_next = ROW_COMBINE;
+          end else begin
+            state_next = ROW_MERGE;
+          end
         end
       end
       ROW_COMBINE: begin
