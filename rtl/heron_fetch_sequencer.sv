@@ -163,9 +163,11 @@ module heron_fetch_sequencer
   logic [4:0] rows_released_q;
   logic     gated_clk;
 
+  logic     gate_q;
+
   heron_clock_gate u_gate (
     .clk        (clk),
-    .enable     (active_q | start),
+    .enable     (gate_q | start),
     .reset      (reset),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
@@ -177,7 +179,7 @@ module heron_fetch_sequencer
   logic window_end;
 
   assign row_ready = (loop_q.job != JOB_ENCODER) || (rows_available > loop_q.row);
-  assign emit = active_q && (in_window_q || (!window_busy_q && row_ready));
+  assign emit = gate_q && active_q && (in_window_q || (!window_busy_q && row_ready));
   assign window_end = emit && request_q.op.last;
 
   // Loop limits
@@ -268,7 +270,36 @@ module heron_fetch_sequencer
     end
   end
 
+  // The loop state only moves while ops are emitted, so its gate opens for the
+  // cycles in which the next op may leave: inside a window, or once the next
+  // window registers are free and the encoder's row has arrived.
+  logic active_next;
+  logic busy_next;
+  logic in_window_next;
+  logic row_ready_next;
+
+  always_comb begin
+    active_next = start || (active_q && !(job_end && phase_end));
+    busy_next = (emit && !in_window_q) || (window_busy_q && !consume);
+    if (start) begin
+      in_window_next = 1'b0;
+    end else if (emit) begin
+      in_window_next = !request_q.op.last;
+    end else begin
+      in_window_next = in_window_q;
+    end
+    row_ready_next = (loop_d.job != JOB_ENCODER) || (rows_available > loop_d.row);
+  end
+
   // Free-running flags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gate_q <= 1'b1;
+    end else begin
+      gate_q <= active_next && (in_window_next || (!busy_next && row_ready_next));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       active_q <= 1'b0;
@@ -341,7 +372,7 @@ module heron_fetch_sequencer
   assign read_valid = emit && request_q.op.read;
   assign read_sram = request_q.op.sram;
   assign read_address = request_q.address;
-  assign gate_enable = active_q | start;
+  assign gate_enable = gate_q | start;
   assign window_busy = window_busy_q;
   assign done = done_q;
   assign rows_released = rows_released_q;

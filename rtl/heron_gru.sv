@@ -312,6 +312,7 @@ module heron_gru
   ) u_issue (
     .clk             (clk),
     .reset           (reset[0]),
+    .scan_en         (scan_en),
     .fifo_empty      (fifo_empty),
     .pop_request     (pop_request),
     .window_complete (window_complete),

@@ -11,6 +11,7 @@ module heron_issue_control
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
 
   input  logic               fifo_empty,
   output logic               pop_request,
@@ -58,21 +59,58 @@ module heron_issue_control
   assign last = fresh ? window_last : last_q;
   assign block = fresh ? window_block : block_q;
 
-  always_ff @(posedge clk) begin
+  // Window and block descriptors, clocked only when they can load
+  logic window_clk;
+  logic block_clk;
+
+  heron_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window_full_q | window_complete),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  heron_clock_gate u_block_gate (
+    .clk        (clk),
+    .enable     (last_q),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (block_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (reset) begin
-      window_full_q <= 1'b0;
-      channel_q <= '0;
       lanes_q <= '0;
       first_q <= 1'b0;
       last_q <= 1'b0;
       block_q <= '0;
+    end else if (consume) begin
+      lanes_q <= window_lanes;
+      first_q <= window_first;
+      last_q <= window_last;
+      block_q <= window_block;
+    end
+  end
+
+  always_ff @(posedge block_clk) begin
+    if (reset) begin
+      issued_block <= '0;
+    end else if (issue && last && (channel_q == 3'd7)) begin
+      issued_block <= block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_full_q <= 1'b0;
+      channel_q <= '0;
       issue_lane_valid <= '0;
       issue_lane_load <= '0;
       issue_channel <= '0;
       issue_clear <= 1'b0;
       issue_last <= 1'b0;
       block_issued <= 1'b0;
-      issued_block <= '0;
     end else begin
       if (consume) begin
         window_full_q <= 1'b0;
@@ -89,15 +127,6 @@ module heron_issue_control
         issue_channel <= channel_q;
         issue_clear <= first;
         issue_last <= last;
-        if (fresh) begin
-          lanes_q <= window_lanes;
-          first_q <= window_first;
-          last_q <= window_last;
-          block_q <= window_block;
-        end
-        if (last && (channel_q == 3'd7)) begin
-          issued_block <= block;
-        end
       end
     end
   end
