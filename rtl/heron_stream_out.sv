@@ -315,7 +315,11 @@ module heron_stream_out
       assembly_q_word <= '0;
     end else if (tag2_valid_q) begin
       if (mode_q == STREAM_COLUMN_HALO) begin
-        assembly_q_word[16*tag2_position_q +: 16] <= edge_pair;
+        for (int position = 0; position < 16; position++) begin
+          if (tag2_position_q == 4'(position)) begin
+            assembly_q_word[16*position +: 16] <= edge_pair;
+          end
+        end
       end else begin
         assembly_q_word <= masked_word;
       end
