@@ -225,7 +225,11 @@ module heron_feature_decoder
 
   always_ff @(posedge decoder_clk) begin
     if (take && data_state) begin
-      staging_q[64*part_q +: 64] <= beat;
+      for (int part = 0; part < 4; part++) begin
+        if (part_q == 2'(part)) begin
+          staging_q[64*part +: 64] <= beat;
+        end
+      end
     end
   end
 
