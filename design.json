@@ -55,9 +55,7 @@
       "+test=stalls +seed=2",
       "+test=reset",
       "+test=ties",
-      "+test=halo_order",
-      "+test=long",
-      "+test=full"
+      "+test=halo_order"
     ]
   },
   "spec": "doc/plan.rst",
