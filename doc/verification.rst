@@ -156,6 +156,29 @@ These checks are made in every run:
      - S2
 
 Every case has random nonzero pad weights in encoder block 10 (R6), and every
-run offers the next pass's halos as early as it can (R4). The ten runs take
-about 25 s of processor time together on the RTL, ``long`` and ``full`` about
-4.5 s each.
+run offers the next pass's halos as early as it can (R4). The first eight runs
+are the bench that ``signoff`` runs (design.json), about 25 s of processor
+time together on the RTL, since gate-level simulation and mutation testing
+repeat them. ``long`` and ``full`` take about 7 s each on the RTL and run from
+``scripts/bench_long.sh`` with the same testbench.
+
+Known weaknesses
+----------------
+
+- The 3-cycle credit bound is checked only indirectly, because pops cannot be
+  seen at the ports: all credits must be back within 23 cycles of a frame's
+  last beat, and 90 % of the partial-load credits within 7 cycles of their
+  beat. The RTL carries its own assertion of the bound in the weight FIFO.
+- Phase-order checks allow a margin of 64 weight beats for ``corr_ready`` and
+  the vertical exchange, so a phase that started a few windows early would
+  pass them (the expected beats would still catch any corruption).
+- Except in ``config`` and ``stalls`` the weight source waits for a frame's
+  last ``hid_`` beat before it sends the next frame's weights.
+- The reset run resets in five consecutive cycles after the first weight
+  beat, not in every cycle of every transfer.
+- ``scan_out`` is not checked, and inputs are driven and outputs sampled at
+  the falling edge of ``clk``.
+- The cases use shifts of 15 to 19 except ``ties``, so small shifts are
+  exercised mainly by the requantizer's unit test. Halo motion values are
+  random INT8 including negative values, which a real neighbour never sends
+  after ReLU.
