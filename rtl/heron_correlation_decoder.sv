@@ -113,7 +113,7 @@ module heron_correlation_decoder
     .gated_clk  (decoder_clk)
   );
 
-  assign beat_ready = header_q || !pending_q || request_grant;
+  assign beat_ready = header_q || !pending_q;
   assign take = beat_valid && beat_ready;
 
   always_ff @(posedge decoder_clk) begin

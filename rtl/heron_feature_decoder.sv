@@ -136,7 +136,7 @@ module heron_feature_decoder
   );
 
   assign data_state = (state_q == LOAD_HIDDEN) || (state_q == LOAD_CONTEXT);
-  assign beat_ready = !data_state || !pending_q || request_grant;
+  assign beat_ready = !data_state || !pending_q;
   assign take = beat_valid && beat_ready;
   assign word_end = (part_q == 2'd3);
   assign packet_end = (row_q == height - 5'd1) && (channel_q == ((state_q == LOAD_HIDDEN) ? 5'd31 : 5'd15));

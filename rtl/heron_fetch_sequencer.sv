@@ -4,9 +4,10 @@
 // group, input channel) one window ahead of the MAC array and turns every
 // window into a fixed number of SRAM reads: five taps for the encoder and the
 // vertical pass, or the west halo, east halo and row word for the horizontal
-// pass. A read goes to its SRAM in the cycle it is emitted, because window
-// reads always win the SRAM port. A new window starts only once the next-window
-// registers have been handed to the issue side.
+// pass. The reads of a window are worked out into a small table in the cycle
+// after the loop moves to it, and each read then leaves for its SRAM straight
+// from that table, because window reads always win the SRAM port. A new window
+// starts only once the next-window registers have been handed to the issue side.
 module heron_fetch_sequencer
   import heron_pkg::*;
 #(
@@ -44,7 +45,7 @@ module heron_fetch_sequencer
   output logic [4:0]         rows_released
 );
 
-  // Loop state
+  // Loop position of a window
   typedef struct packed {
     logic [1:0] pass;
     job_t       job;
@@ -56,17 +57,18 @@ module heron_fetch_sequencer
     logic [5:0] group_base;
     logic [5:0] input_channel;
     logic [5:0] input_times5;
-    logic [2:0] op;
-  } loop_t;
+  } position_t;
 
-  // SRAM read and collector op of one loop position
+  // One read of a window
   typedef struct packed {
-    fetch_op_t  op;
+    fetch_t     kind;
+    logic       read;
+    logic [2:0] sram;
     logic [7:0] address;
-  } request_t;
+  } tap_request_t;
 
-  function automatic request_t request_of(loop_t loop, logic [5:0] tile_width, logic [4:0] tile_height, logic [3:0] tile_border);
-    request_t          request;
+  function automatic tap_request_t tap_request(position_t position, logic [2:0] tap, logic [5:0] tile_width, logic [4:0] tile_height, logic [3:0] tile_border);
+    tap_request_t      request;
     logic              gated_source;
     logic [5:0]        channel;
     logic signed [6:0] tap_row;
@@ -77,52 +79,47 @@ module heron_fetch_sequencer
     logic [5:0]        east_reach;
     logic [5:0]        encoder_channel;
 
-    channel = loop.input_channel;
-    gated_source = (loop.job == JOB_Q) && !channel[5];
-    tap_row = $signed({2'b00, loop.row}) + $signed({4'b0000, loop.op}) - 7'sd2;
+    channel = position.input_channel;
+    gated_source = (position.job == JOB_Q) && !channel[5];
+    tap_row = $signed({2'b00, position.row}) + $signed({4'b0000, tap}) - 7'sd2;
     tap_in_tile = (tap_row >= 7'sd0) && (tap_row < $signed({2'b00, tile_height}));
     tap_row_index = tap_row[4:0];
     ring_slot = 3'(tap_row_index % 5'd5);
-    index = word_index(channel[4:0], (loop.pass == PASS_VERTICAL) ? tap_row_index : loop.row);
-    east_reach = loop.group_base + 6'(COLUMNS + 1);
-    encoder_channel = loop.input_times5 + {3'b000, loop.op};
+    index = word_index(channel[4:0], (position.pass == PASS_VERTICAL) ? tap_row_index : position.row);
+    east_reach = position.group_base + 6'(COLUMNS + 1);
+    encoder_channel = position.input_times5 + {3'b000, tap};
 
     request = '0;
-    request.op.tap = loop.op;
-    request.op.position = loop.row[3:0];
-    request.op.group = loop.group;
-    request.op.group_base = loop.group_base;
-    request.op.last = (loop.pass == PASS_HORIZONTAL) ? (loop.op == 3'd2) : (loop.op == 3'd4);
-    request.op.sram = SRAM_G;
+    request.kind = FETCH_TAP;
+    request.sram = SRAM_G;
 
-    case (loop.pass)
+    case (position.pass)
       PASS_ENCODER: begin
-        request.op.kind = FETCH_TAP;
-        request.op.read = (encoder_channel <= 6'd50);
-        request.address = (loop.row[0] ? 8'd51 : 8'd0) + {2'b00, encoder_channel};
+        request.read = (encoder_channel <= 6'd50);
+        request.address = (position.row[0] ? 8'd51 : 8'd0) + {2'b00, encoder_channel};
       end
 
       PASS_HORIZONTAL: begin
-        case (loop.op)
+        case (tap)
           3'd0: begin
-            request.op.kind = FETCH_WEST;
-            request.op.read = (loop.group == 3'd0) && !tile_border[0] && !gated_source;
-            request.op.sram = SRAM_A;
-            request.address = {channel, 1'b0, loop.row[4]};
+            request.kind = FETCH_WEST;
+            request.read = (position.group == 3'd0) && !tile_border[0] && !gated_source;
+            request.sram = SRAM_A;
+            request.address = {channel, 1'b0, position.row[4]};
           end
           3'd1: begin
-            request.op.kind = FETCH_EAST;
-            request.op.read = (east_reach >= tile_width) && !tile_border[1] && !gated_source;
-            request.op.sram = SRAM_A;
-            request.address = {channel, 1'b1, loop.row[4]};
+            request.kind = FETCH_EAST;
+            request.read = (east_reach >= tile_width) && !tile_border[1] && !gated_source;
+            request.sram = SRAM_A;
+            request.address = {channel, 1'b1, position.row[4]};
           end
           default: begin
-            request.op.kind = FETCH_ROW;
-            request.op.read = 1'b1;
+            request.kind = FETCH_ROW;
+            request.read = 1'b1;
             if (gated_source) begin
               request.address = {2'b00, channel};
             end else begin
-              request.op.sram = (channel[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
+              request.sram = (channel[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
               request.address = index[7:0];
             end
           end
@@ -130,22 +127,21 @@ module heron_fetch_sequencer
       end
 
       default: begin
-        request.op.kind = FETCH_TAP;
         if (tap_in_tile) begin
-          request.op.read = 1'b1;
+          request.read = 1'b1;
           if (gated_source) begin
             request.address = {ring_slot + 3'd3, channel[4:0]};
           end else begin
-            request.op.sram = (channel[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
+            request.sram = (channel[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
             request.address = index[7:0];
           end
         end else if (tap_row < 7'sd0) begin
-          request.op.read = !tile_border[2] && !gated_source;
-          request.op.sram = SRAM_A;
+          request.read = !tile_border[2] && !gated_source;
+          request.sram = SRAM_A;
           request.address = {channel, 1'b0, tap_row[0]};
         end else begin
-          request.op.read = !tile_border[3] && !gated_source;
-          request.op.sram = SRAM_A;
+          request.read = !tile_border[3] && !gated_source;
+          request.sram = SRAM_A;
           request.address = {channel, 1'b1, (tap_row_index == tile_height) ? 1'b0 : 1'b1};
         end
       end
@@ -153,17 +149,18 @@ module heron_fetch_sequencer
     return request;
   endfunction
 
-  logic     active_q;
-  logic     done_q;
-  logic     window_busy_q;
-  logic     in_window_q;
-  loop_t    loop_q;
-  loop_t    loop_d;
-  request_t request_q;
-  logic [4:0] rows_released_q;
-  logic     gated_clk;
-
-  logic     gate_q;
+  logic         active_q;
+  logic         done_q;
+  logic         window_busy_q;
+  logic         table_valid_q;
+  logic         gate_q;
+  logic         in_window_q;
+  logic [2:0]   op_q;
+  position_t    position_q;
+  position_t    position_d;
+  tap_request_t table_q [5];
+  logic [4:0]   rows_released_q;
+  logic         gated_clk;
 
   heron_clock_gate u_gate (
     .clk        (clk),
@@ -173,14 +170,18 @@ module heron_fetch_sequencer
     .gated_clk  (gated_clk)
   );
 
-  // Window start and op emission
-  logic row_ready;
-  logic emit;
-  logic window_end;
+  // Op emission
+  logic         row_ready;
+  logic         emit;
+  logic         op_last;
+  logic         window_end;
+  tap_request_t current;
 
-  assign row_ready = (loop_q.job != JOB_ENCODER) || (rows_available > loop_q.row);
-  assign emit = gate_q && active_q && (in_window_q || (!window_busy_q && row_ready));
-  assign window_end = emit && request_q.op.last;
+  assign row_ready = (position_q.job != JOB_ENCODER) || (rows_available > position_q.row);
+  assign emit = gate_q && active_q && (in_window_q || (!window_busy_q && row_ready && table_valid_q));
+  assign op_last = (position_q.pass == PASS_HORIZONTAL) ? (op_q == 3'd2) : (op_q == 3'd4);
+  assign window_end = emit && op_last;
+  assign current = table_q[op_q];
 
   // Loop limits
   logic last_input;
@@ -189,12 +190,12 @@ module heron_fetch_sequencer
   logic job_end;
 
   always_comb begin
-    last_input = (loop_q.job == JOB_ENCODER) ? (loop_q.input_channel == 6'd10) : (loop_q.input_channel == 6'd63);
-    last_group = (loop_q.group == group_count - 3'd1);
-    case (loop_q.job)
-      JOB_ENCODER: last_block = (loop_q.block == 3'd1);
-      JOB_ZR:      last_block = (loop_q.block == 3'd7);
-      default:     last_block = (loop_q.block == 3'd3);
+    last_input = (position_q.job == JOB_ENCODER) ? (position_q.input_channel == 6'd10) : (position_q.input_channel == 6'd63);
+    last_group = (position_q.group == group_count - 3'd1);
+    case (position_q.job)
+      JOB_ENCODER: last_block = (position_q.block == 3'd1);
+      JOB_ZR:      last_block = (position_q.block == 3'd7);
+      default:     last_block = (position_q.block == 3'd3);
     endcase
   end
 
@@ -209,59 +210,54 @@ module heron_fetch_sequencer
   logic       phase_end;
 
   always_comb begin
-    zr_row_next = loop_q.zr_row + ((loop_q.job == JOB_ZR) ? 5'd1 : 5'd0);
-    q_row_next = loop_q.q_row + ((loop_q.job == JOB_Q) ? 5'd1 : 5'd0);
-    zr_limit = {1'b0, q_row_next} + ((loop_q.pass == PASS_VERTICAL) ? 6'd3 : 6'd1);
+    zr_row_next = position_q.zr_row + ((position_q.job == JOB_ZR) ? 5'd1 : 5'd0);
+    q_row_next = position_q.q_row + ((position_q.job == JOB_Q) ? 5'd1 : 5'd0);
+    zr_limit = {1'b0, q_row_next} + ((position_q.pass == PASS_VERTICAL) ? 6'd3 : 6'd1);
     next_is_zr = (zr_row_next < height) && ({1'b0, zr_row_next} < zr_limit);
-    if (loop_q.job == JOB_ENCODER) begin
-      phase_end = (loop_q.row == height - 5'd1);
+    if (position_q.job == JOB_ENCODER) begin
+      phase_end = (position_q.row == height - 5'd1);
     end else begin
       phase_end = (q_row_next == height);
     end
   end
 
-  // Loop advance
+  // Loop advance at the end of a window
   always_comb begin
-    loop_d = loop_q;
+    position_d = position_q;
     if (start) begin
-      loop_d = '0;
-      loop_d.pass = start_pass;
+      position_d = '0;
+      position_d.pass = start_pass;
       if (start_pass != PASS_ENCODER) begin
-        loop_d.job = JOB_ZR;
+        position_d.job = JOB_ZR;
       end
-    end else if (emit) begin
-      if (!request_q.op.last) begin
-        loop_d.op = loop_q.op + 3'd1;
+    end else if (window_end) begin
+      if (!last_input) begin
+        position_d.input_channel = position_q.input_channel + 6'd1;
+        position_d.input_times5 = position_q.input_times5 + 6'd5;
       end else begin
-        loop_d.op = '0;
-        if (!last_input) begin
-          loop_d.input_channel = loop_q.input_channel + 6'd1;
-          loop_d.input_times5 = loop_q.input_times5 + 6'd5;
+        position_d.input_channel = '0;
+        position_d.input_times5 = '0;
+        if (!last_group) begin
+          position_d.group = position_q.group + 3'd1;
+          position_d.group_base = position_q.group_base + 6'(COLUMNS);
         end else begin
-          loop_d.input_channel = '0;
-          loop_d.input_times5 = '0;
-          if (!last_group) begin
-            loop_d.group = loop_q.group + 3'd1;
-            loop_d.group_base = loop_q.group_base + 6'(COLUMNS);
+          position_d.group = '0;
+          position_d.group_base = '0;
+          if (!last_block) begin
+            position_d.block = position_q.block + 3'd1;
           end else begin
-            loop_d.group = '0;
-            loop_d.group_base = '0;
-            if (!last_block) begin
-              loop_d.block = loop_q.block + 3'd1;
+            position_d.block = '0;
+            if (position_q.job == JOB_ENCODER) begin
+              position_d.row = position_q.row + 5'd1;
             end else begin
-              loop_d.block = '0;
-              if (loop_q.job == JOB_ENCODER) begin
-                loop_d.row = loop_q.row + 5'd1;
+              position_d.zr_row = zr_row_next;
+              position_d.q_row = q_row_next;
+              if (next_is_zr) begin
+                position_d.job = JOB_ZR;
+                position_d.row = zr_row_next;
               end else begin
-                loop_d.zr_row = zr_row_next;
-                loop_d.q_row = q_row_next;
-                if (next_is_zr) begin
-                  loop_d.job = JOB_ZR;
-                  loop_d.row = zr_row_next;
-                end else begin
-                  loop_d.job = JOB_Q;
-                  loop_d.row = q_row_next;
-                end
+                position_d.job = JOB_Q;
+                position_d.row = q_row_next;
               end
             end
           end
@@ -271,8 +267,7 @@ module heron_fetch_sequencer
   end
 
   // The loop state only moves while ops are emitted, so its gate opens for the
-  // cycles in which the next op may leave: inside a window, or once the next
-  // window registers are free and the encoder's row has arrived.
+  // cycles in which the next op may leave or the read table is being worked out.
   logic active_next;
   logic busy_next;
   logic in_window_next;
@@ -284,28 +279,24 @@ module heron_fetch_sequencer
     if (start) begin
       in_window_next = 1'b0;
     end else if (emit) begin
-      in_window_next = !request_q.op.last;
+      in_window_next = !op_last;
     end else begin
       in_window_next = in_window_q;
     end
-    row_ready_next = (loop_d.job != JOB_ENCODER) || (rows_available > loop_d.row);
+    row_ready_next = (position_d.job != JOB_ENCODER) || (rows_available > position_d.row);
   end
 
   // Free-running flags
   always_ff @(posedge clk) begin
     if (reset) begin
       gate_q <= 1'b1;
-    end else begin
-      gate_q <= active_next && (in_window_next || (!busy_next && row_ready_next));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
+      table_valid_q <= 1'b0;
       active_q <= 1'b0;
       done_q <= 1'b0;
       window_busy_q <= 1'b0;
     end else begin
+      gate_q <= start || window_end || (active_next && (in_window_next || (!busy_next && row_ready_next)));
+      table_valid_q <= !(start || window_end);
       if (start) begin
         active_q <= 1'b1;
         done_q <= 1'b0;
@@ -321,27 +312,32 @@ module heron_fetch_sequencer
     end
   end
 
-  // Loop counters and the request of the next op. The request is computed
-  // from the next loop state and registered, so that a read leaves for the SRAM
-  // straight from a flop.
+  // Loop position, op counter and the read table of the current window
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      loop_q <= '0;
+      position_q <= '0;
+      op_q <= '0;
       in_window_q <= 1'b0;
       rows_released_q <= '0;
-      request_q <= '0;
     end else begin
-      loop_q <= loop_d;
-      request_q <= request_of(loop_d, width, height, border);
-      if (start) begin
-        in_window_q <= 1'b0;
-        rows_released_q <= '0;
+      position_q <= position_d;
+      in_window_q <= in_window_next;
+      if (start || window_end) begin
+        op_q <= '0;
       end else if (emit) begin
-        in_window_q <= !request_q.op.last;
-        if (job_end && (loop_q.job == JOB_ENCODER)) begin
-          rows_released_q <= rows_released_q + 5'd1;
-        end
+        op_q <= op_q + 3'd1;
       end
+      if (start) begin
+        rows_released_q <= '0;
+      end else if (job_end && (position_q.job == JOB_ENCODER)) begin
+        rows_released_q <= rows_released_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int t = 0; t < 5; t++) begin
+      table_q[t] <= tap_request(position_q, 3'(t), width, height, border);
     end
   end
 
@@ -350,28 +346,40 @@ module heron_fetch_sequencer
 
   always_comb begin
     for (int p = 0; p < COLUMNS; p++) begin
-      lanes[p] = ({1'b0, loop_q.group_base} + 7'(p)) < {1'b0, width};
+      lanes[p] = ({1'b0, position_q.group_base} + 7'(p)) < {1'b0, width};
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (emit && !in_window_q) begin
-      window_block.job <= loop_q.job;
-      window_block.vertical <= (loop_q.pass == PASS_VERTICAL);
-      window_block.row <= loop_q.row;
-      window_block.block <= loop_q.block;
-      window_block.group <= loop_q.group;
-      window_first <= (loop_q.input_channel == 6'd0);
+      window_block.job <= position_q.job;
+      window_block.vertical <= (position_q.pass == PASS_VERTICAL);
+      window_block.row <= position_q.row;
+      window_block.block <= position_q.block;
+      window_block.group <= position_q.group;
+      window_first <= (position_q.input_channel == 6'd0);
       window_last <= last_input;
       window_lanes <= lanes;
     end
   end
 
+  // Read and collector op
+  always_comb begin
+    op = '0;
+    op.kind = current.kind;
+    op.tap = op_q;
+    op.read = current.read;
+    op.sram = current.sram;
+    op.position = position_q.row[3:0];
+    op.group = position_q.group;
+    op.group_base = position_q.group_base;
+    op.last = op_last;
+  end
+
   assign op_valid = emit;
-  assign op = request_q.op;
-  assign read_valid = emit && request_q.op.read;
-  assign read_sram = request_q.op.sram;
-  assign read_address = request_q.address;
+  assign read_valid = emit && current.read;
+  assign read_sram = current.sram;
+  assign read_address = current.address;
   assign gate_enable = gate_q | start;
   assign window_busy = window_busy_q;
   assign done = done_q;

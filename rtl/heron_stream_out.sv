@@ -78,7 +78,6 @@ module heron_stream_out
 
   // Row read by the current read
   logic [4:0] read_row;
-  logic [9:0] index;
   logic       word_last_read;
 
   always_comb begin
@@ -89,9 +88,13 @@ module heron_stream_out
     endcase
   end
 
-  assign index = word_index(channel_q[4:0], read_row);
-  assign request_sram = (channel_q[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index[9:8]};
-  assign request_address = index[7:0];
+  // The word index of the next read is kept in a register, so that a read
+  // leaves for the SRAM from flops and the grant only selects the next index.
+  logic [9:0] index_q;
+  logic [9:0] base_q;
+
+  assign request_sram = (channel_q[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index_q[9:8]};
+  assign request_address = index_q[7:0];
   assign word_last_read = (mode_q != STREAM_COLUMN_HALO) || (read_q == 4'd15) || (read_row == height - 5'd1);
 
   // Word sequence
@@ -104,6 +107,43 @@ module heron_stream_out
       STREAM_HIDDEN:      last_word = (channel_q == 6'd31) && (row_q == height - 5'd1);
       STREAM_ROW_HALO:    last_word = (channel_q == 6'd63) && part_q && !next_side;
       default:            last_word = (channel_q == 6'd63) && (part_q || !band_count_two) && !next_side;
+    endcase
+  end
+
+  // Index of the first read of the next word
+  logic       part_advance;
+  logic [9:0] next_base;
+  logic [9:0] row_offset_low;
+  logic [9:0] row_offset_high;
+  logic [9:0] next_word_index;
+
+  always_comb begin
+    part_advance = !part_q && ((mode_q == STREAM_ROW_HALO) || band_count_two);
+    next_base = (channel_q[4:0] == 5'd31) ? 10'd0 : (base_q + 10'd24);
+    row_offset_low = {5'b00000, height} - 10'd2;
+    row_offset_high = {5'b00000, height} - 10'd1;
+    case (mode_q)
+      STREAM_HIDDEN: begin
+        next_word_index = (row_q == height - 5'd1) ? next_base : (index_q + 10'd1);
+      end
+      STREAM_ROW_HALO: begin
+        if (part_advance) begin
+          next_word_index = base_q + (side_q ? row_offset_high : 10'd1);
+        end else if (next_side) begin
+          next_word_index = base_q + row_offset_low;
+        end else begin
+          next_word_index = next_base + (first_side_on ? 10'd0 : row_offset_low);
+        end
+      end
+      default: begin
+        if (part_advance) begin
+          next_word_index = base_q + 10'd16;
+        end else if (next_side) begin
+          next_word_index = base_q;
+        end else begin
+          next_word_index = next_base;
+        end
+      end
     endcase
   end
 
@@ -191,6 +231,8 @@ module heron_stream_out
       part_q <= 1'b0;
       row_q <= '0;
       read_q <= '0;
+      index_q <= '0;
+      base_q <= '0;
     end else if (start) begin
       active_q <= 1'b1;
       mode_q <= start_mode;
@@ -201,6 +243,12 @@ module heron_stream_out
       part_q <= 1'b0;
       row_q <= '0;
       read_q <= '0;
+      base_q <= '0;
+      if ((start_mode == STREAM_ROW_HALO) && border[2]) begin
+        index_q <= {5'b00000, height} - 10'd2;
+      end else begin
+        index_q <= '0;
+      end
       if (start_mode == STREAM_COLUMN_HALO) begin
         side_q <= border[0];
         finished_q <= border[0] && border[1];
@@ -217,9 +265,14 @@ module heron_stream_out
       end
       if (read_granted && !word_last_read) begin
         read_q <= read_q + 4'd1;
+        index_q <= index_q + 10'd1;
       end
       if (word_granted) begin
         read_q <= '0;
+        index_q <= next_word_index;
+        if ((mode_q == STREAM_HIDDEN) ? (row_q == height - 5'd1) : !(part_advance || next_side)) begin
+          base_q <= next_base;
+        end
         first_word_q <= 1'b0;
         if (last_word) begin
           finished_q <= 1'b1;
