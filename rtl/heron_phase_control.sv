@@ -97,7 +97,7 @@ module heron_phase_control
         end
 
         PHASE_ENCODER: begin
-          if (!entry_q && drained && stream_done) begin
+          if (!entry_q && drained && stream_sent) begin
             phase_q <= PHASE_H_EXCHANGE;
             entry_q <= 1'b1;
             correlation_enable <= 1'b0;
