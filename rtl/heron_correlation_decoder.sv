@@ -107,7 +107,7 @@ module heron_correlation_decoder
 
   heron_clock_gate u_gate (
     .clk        (clk),
-    .enable     (allow_q | beat_valid | pending_q | restart),
+    .enable     (beat_valid | pending_q | restart),
     .reset      (reset),
     .test_enable(scan_en),
     .gated_clk  (decoder_clk)

@@ -129,7 +129,7 @@ module heron_feature_decoder
 
   heron_clock_gate u_gate (
     .clk        (clk),
-    .enable     (allow_q | (state_q != LOAD_CONFIG) | pending_q),
+    .enable     (beat_valid | pending_q),
     .reset      (reset),
     .test_enable(scan_en),
     .gated_clk  (decoder_clk)

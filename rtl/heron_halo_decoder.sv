@@ -105,7 +105,7 @@ module heron_halo_decoder
 
   heron_clock_gate u_gate (
     .clk        (clk),
-    .enable     (allow_q | beat_valid | pending_q | start),
+    .enable     (beat_valid | pending_q | start),
     .reset      (reset),
     .test_enable(scan_en),
     .gated_clk  (decoder_clk)
