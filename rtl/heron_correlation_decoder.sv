@@ -30,7 +30,6 @@ module heron_correlation_decoder
 );
 
   // Pin side
-  logic       allow_q;
   logic [7:0] pin_beat_q;
   logic [4:0] pin_rows_q;
   logic       port_ready;
@@ -53,11 +52,9 @@ module heron_correlation_decoder
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      allow_q <= 1'b0;
       pin_beat_q <= '0;
       pin_rows_q <= '0;
     end else begin
-      allow_q <= allow_next;
       if (restart) begin
         pin_beat_q <= '0;
         pin_rows_q <= '0;

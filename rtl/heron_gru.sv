@@ -520,6 +520,12 @@ module heron_gru
     port_write_next[SRAM_G] = correlation_write_next;
   end
 
+  // Every requester's request is a flop or a shallow decode of flops, so their
+  // OR opens the SRAM input registers in time.
+  logic memory_request_enable;
+
+  assign memory_request_enable = fetch_gate_enable | writeback_valid | feature_request | correlation_request | halo_request | stream_request;
+
   assign writeback_grant = |(writeback_grant_each & writeback_select);
   assign feature_grant = |(port_grant_each[5:0] & feature_select[5:0]);
   assign stream_grant = |(port_grant_each[5:0] & stream_select[5:0]);
@@ -532,6 +538,7 @@ module heron_gru
       .clk                 (clk),
       .reset               (reset[(k < 6) ? 6 : 7]),
       .scan_en             (scan_en),
+      .request_enable      (memory_request_enable),
       .window_valid        (window_valid[k]),
       .window_address      (fetch_read_address),
       .writeback_valid     (writeback_select[k]),

@@ -29,7 +29,6 @@ module heron_halo_decoder
 );
 
   // Pin side
-  logic       allow_q;
   logic [2:0] pin_beat_q;
   logic [8:0] pin_words_q;
   logic [8:0] expected_q;
@@ -51,12 +50,10 @@ module heron_halo_decoder
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      allow_q <= 1'b0;
       pin_beat_q <= '0;
       pin_words_q <= '0;
       expected_q <= '0;
     end else begin
-      allow_q <= allow_next;
       if (start) begin
         pin_beat_q <= '0;
         pin_words_q <= '0;

@@ -9,6 +9,8 @@ module heron_memory_port (
   input  logic         reset,
   input  logic         scan_en,
 
+  input  logic         request_enable,
+
   input  logic         window_valid,
   input  logic [7:0]   window_address,
 
@@ -39,12 +41,23 @@ module heron_memory_port (
   assign writeback_grant = writeback_valid && !window_valid;
   assign port_grant = port_valid && !window_valid && !writeback_valid;
 
-  always_ff @(posedge clk) begin
+  // Address and enables are clocked while any requester may ask and for the
+  // cycle after an access, in which the enables fall.
+  logic request_clk;
+
+  heron_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_enable | chip_enable_q),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (reset) begin
       chip_enable_q <= 1'b0;
       write_enable_q <= 1'b0;
       address_q <= '0;
-      write_gate_q <= 1'b1;
     end else begin
       chip_enable_q <= window_valid || writeback_grant || port_grant;
       write_enable_q <= (writeback_grant && writeback_write) || (port_grant && port_write);
@@ -55,6 +68,13 @@ module heron_memory_port (
       end else if (port_grant) begin
         address_q <= port_address;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_gate_q <= 1'b1;
+    end else begin
       write_gate_q <= writeback_write_next || port_write_next;
     end
   end
@@ -87,6 +107,7 @@ module heron_memory_port (
   always_ff @(posedge clk) begin
     if (!reset) begin
       write_data_ready: assert (!((writeback_grant && writeback_write) || (port_grant && port_write)) || write_gate_q);
+      request_clocked: assert (!(window_valid || writeback_valid || port_valid) || request_enable);
     end
   end
 
