@@ -27,8 +27,7 @@ module heron_fetch_sequencer
   input  logic [4:0]         rows_available,
   input  logic               consume,
 
-  output logic               read_valid,
-  output logic [2:0]         read_sram,
+  output logic [SRAM_COUNT-1:0] read_select,
   output logic [7:0]         read_address,
 
   output logic               op_valid,
@@ -61,10 +60,11 @@ module heron_fetch_sequencer
 
   // One read of a window
   typedef struct packed {
-    fetch_t     kind;
-    logic       read;
-    logic [2:0] sram;
-    logic [7:0] address;
+    fetch_t                kind;
+    logic                  read;
+    logic [2:0]            sram;
+    logic [SRAM_COUNT-1:0] select;
+    logic [7:0]            address;
   } tap_request_t;
 
   function automatic tap_request_t tap_request(position_t position, logic [2:0] tap, logic [5:0] tile_width, logic [4:0] tile_height, logic [3:0] tile_border);
@@ -146,6 +146,9 @@ module heron_fetch_sequencer
         end
       end
     endcase
+    for (int k = 0; k < SRAM_COUNT; k++) begin
+      request.select[k] = request.read && (request.sram == 3'(k));
+    end
     return request;
   endfunction
 
@@ -153,6 +156,7 @@ module heron_fetch_sequencer
   logic         done_q;
   logic         window_busy_q;
   logic         table_valid_q;
+  logic         row_ready_q;
   logic         gate_q;
   logic         in_window_q;
   logic [2:0]   op_q;
@@ -171,14 +175,12 @@ module heron_fetch_sequencer
   );
 
   // Op emission
-  logic         row_ready;
   logic         emit;
   logic         op_last;
   logic         window_end;
   tap_request_t current;
 
-  assign row_ready = (position_q.job != JOB_ENCODER) || (rows_available > position_q.row);
-  assign emit = gate_q && active_q && (in_window_q || (!window_busy_q && row_ready && table_valid_q));
+  assign emit = gate_q && active_q && (in_window_q || (!window_busy_q && row_ready_q && table_valid_q));
   assign op_last = (position_q.pass == PASS_HORIZONTAL) ? (op_q == 3'd2) : (op_q == 3'd4);
   assign window_end = emit && op_last;
   assign current = table_q[op_q];
@@ -271,7 +273,7 @@ module heron_fetch_sequencer
   logic active_next;
   logic busy_next;
   logic in_window_next;
-  logic row_ready_next;
+  logic row_ready_d;
 
   always_comb begin
     active_next = start || (active_q && !(job_end && phase_end));
@@ -283,7 +285,9 @@ module heron_fetch_sequencer
     end else begin
       in_window_next = in_window_q;
     end
-    row_ready_next = (position_d.job != JOB_ENCODER) || (rows_available > position_d.row);
+    // The correlation row count restarts with the phase, so an encoder start
+    // never trusts the count of the previous iteration.
+    row_ready_d = (position_d.job != JOB_ENCODER) || (!start && (rows_available > position_d.row));
   end
 
   // Free-running flags
@@ -291,12 +295,14 @@ module heron_fetch_sequencer
     if (reset) begin
       gate_q <= 1'b1;
       table_valid_q <= 1'b0;
+      row_ready_q <= 1'b0;
       active_q <= 1'b0;
       done_q <= 1'b0;
       window_busy_q <= 1'b0;
     end else begin
-      gate_q <= start || window_end || (active_next && (in_window_next || (!busy_next && row_ready_next)));
+      gate_q <= start || window_end || (active_next && in_window_next) || (active_next && !busy_next && row_ready_d);
       table_valid_q <= !(start || window_end);
+      row_ready_q <= row_ready_d;
       if (start) begin
         active_q <= 1'b1;
         done_q <= 1'b0;
@@ -377,8 +383,7 @@ module heron_fetch_sequencer
   end
 
   assign op_valid = emit;
-  assign read_valid = emit && current.read;
-  assign read_sram = current.sram;
+  assign read_select = emit ? current.select : '0;
   assign read_address = current.address;
   assign gate_enable = gate_q | start;
   assign window_busy = window_busy_q;

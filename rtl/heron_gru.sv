@@ -70,8 +70,7 @@ module heron_gru
 
   // Memory requests
   logic [255:0] read_data [SRAM_COUNT];
-  logic         fetch_read_valid;
-  logic [2:0]   fetch_read_sram;
+  logic [SRAM_COUNT-1:0] fetch_read_select;
   logic [7:0]   fetch_read_address;
 
   logic         writeback_valid;
@@ -253,8 +252,7 @@ module heron_gru
     .start_pass    (fetch_pass),
     .rows_available(rows_available),
     .consume       (window_consume),
-    .read_valid    (fetch_read_valid),
-    .read_sram     (fetch_read_sram),
+    .read_select   (fetch_read_select),
     .read_address  (fetch_read_address),
     .op_valid      (fetch_op_valid),
     .op            (fetch_op),
@@ -496,7 +494,7 @@ module heron_gru
 
   always_comb begin
     for (int k = 0; k < SRAM_COUNT; k++) begin
-      window_valid[k] = fetch_read_valid && (fetch_read_sram == 3'(k));
+      window_valid[k] = fetch_read_select[k];
       writeback_select[k] = writeback_valid && (writeback_sram == 3'(k));
       feature_select[k] = feature_request && (feature_sram == 3'(k));
       stream_select[k] = stream_request && (stream_sram == 3'(k)) && !feature_select[k];
