@@ -146,9 +146,7 @@ module heron_fetch_sequencer
         end
       end
     endcase
-    for (int k = 0; k < SRAM_COUNT; k++) begin
-      request.select[k] = request.read && (request.sram == 3'(k));
-    end
+    request.select = request.read ? (SRAM_COUNT'(1) << request.sram) : '0;
     return request;
   endfunction
 
