@@ -285,7 +285,15 @@ module heron_fetch_sequencer
     end
     // The correlation row count restarts with the phase, so an encoder start
     // never trusts the count of the previous iteration.
-    row_ready_d = (position_d.job != JOB_ENCODER) || (!start && (rows_available > position_d.row));
+    if (start) begin
+      row_ready_d = (start_pass != PASS_ENCODER);
+    end else if (position_q.job != JOB_ENCODER) begin
+      row_ready_d = 1'b1;
+    end else if (job_end) begin
+      row_ready_d = (rows_available > (position_q.row + 5'd1));
+    end else begin
+      row_ready_d = (rows_available > position_q.row);
+    end
   end
 
   // Free-running flags
