@@ -10,7 +10,8 @@ separable convolutional GRU, first with 1x5 and then with 5x1 kernels, over 64
 input channels (32 hidden, 16 motion, 16 context).
 
 The block is one flat hard macro in ASAP7, closed at 1.0 GHz at SS (0.63 V,
-100 C), with eight fakeram7_256x256 SRAMs and about 50,000 standard cells.
+100 C), with eight fakeram7_256x256 SRAMs. It was planned at about 50,000
+standard cells and synthesizes to about 95,000 (see Size and ``COLUMNS``).
 Everything seen at the ports (signals, packets, registers, reset, the credit
 protocol and the order of shared accesses) is specified in doc/interface.rst.
 This page covers the inside: units, schedule, memories, clocking, timing, the
@@ -55,8 +56,38 @@ sequencer                    loop counters, SRAM addresses and slot arbitration,
 ============================ ============================================================ ==========
 
 Clock gates and setup repair add a few thousand cells, and hold repair on the
-2,128 SRAM inputs more, unless the SRAMs are clocked early (see Timing). The
-cells measured per unit after synthesis are in runs/.
+2,128 SRAM inputs more, unless the SRAMs are clocked early (see Timing).
+
+Size and ``COLUMNS``
+--------------------
+
+The first synthesis (ORFS with Yosys and ABC at the WC corner, run record
+runs/synth_trials.rst) counted the cells of each unit at ``COLUMNS`` 6, 7 and 8.
+
+================================ ========= ========= =========
+unit                             6         7         8
+================================ ========= ========= =========
+MAC array                        24,355    28,382    32,169
+SRAM input registers (8 ports)   14,600    14,600    14,600
+write-back and combine           11,836    12,990    13,505
+operand collector                8,064     8,184     8,323
+streaming (hid and halo out)     7,630     7,720     7,252
+result path and requantizer      4,968     5,295     5,633
+port decoders, ports and FIFO    11,938    11,912    11,931
+sequencer, phase and reset       1,923     1,965     1,961
+total                            85,314    91,048    95,374
+================================ ========= ========= =========
+
+The plan's 50,000 cells was an estimate, and every candidate lies far above
+it. Each lane costs about 5,000 cells, against 2,700 planned, and the logic
+around the array (SRAM input registers, read-modify-write and streaming)
+costs about twice the plan. ``COLUMNS`` stays at 8, because 6 and 7 stretch an
+iteration to 6/4 and 5/4 of its length (about 2,340 and 1,950 cycles per
+pixel), which breaks the specification's limit of 1,600 cycles per pixel,
+and because 9 and 10 would buy no throughput (review finding R3). The planned
+size is therefore corrected to about 95,000 cells (12,600 um2 of standard
+cells), which is the figure that the floorplan below is sized from. Nothing
+was added to reach a size.
 
 Schedule and throughput
 -----------------------
@@ -194,10 +225,11 @@ Floorplan
 ---------
 
 The die is a rectangle 1.5 wide to 1 high, sized for 54 % utilization. With
-about 7,700 um2 of standard cells (50,000 cells) and 8 x 33.25 x 84 um =
-22,344 um2 of SRAM, the core is (7,700 + 22,344) / 0.54 = 55,600 um2, about
-289 x 193 um. The flow computes the outline from the synthesized area. The
-outline is fixed at RTL freeze.
+about 12,600 um2 of standard cells (95,000 cells at ``COLUMNS`` 8) and
+8 x 33.25 x 84 um = 22,344 um2 of SRAM, the core is
+(12,600 + 22,344) / 0.54 = 64,700 um2, about 312 x 208 um. The plan's first
+estimate (7,700 um2, 289 x 193 um) was too small. The flow computes the
+outline from the synthesized area, and the outline is fixed at RTL freeze.
 
 ::
 
@@ -215,7 +247,7 @@ The SRAMs stand in four columns of two, 168 um high, with their pins toward
 the centre: the west columns mirrored (pins east), the east columns
 unmirrored (pins west). The outer columns sit flush with the core edge, and a
 logic strip of about 25 um lies between each outer column's pins and the
-inner column's back, which leaves about 289 - 4 x 33.25 - 2 x 25 = 106 um for
+inner column's back, which leaves about 312 - 4 x 33.25 - 2 x 25 = 129 um for
 the centre. Buses from the strips cross the inner columns on M6, since the
 SRAMs block only M1 to M4. G sits next to the correlation port and A next to
 the halo port. West and east pins are on M6, above the SRAMs' obstructions,
