@@ -75,6 +75,7 @@ module heron_gru
 
   logic         writeback_valid;
   logic         writeback_write;
+  logic [SRAM_COUNT-1:0] writeback_request_select;
   logic [2:0]   writeback_sram;
   logic [7:0]   writeback_address;
   logic [255:0] writeback_data;
@@ -396,6 +397,7 @@ module heron_gru
     .rows_waiting      (rows_waiting),
     .request_valid     (writeback_valid),
     .request_write     (writeback_write),
+    .request_select    (writeback_request_select),
     .request_sram      (writeback_sram),
     .request_address   (writeback_address),
     .request_data      (writeback_data),
@@ -495,7 +497,7 @@ module heron_gru
   always_comb begin
     for (int k = 0; k < SRAM_COUNT; k++) begin
       window_valid[k] = fetch_read_select[k];
-      writeback_select[k] = writeback_valid && (writeback_sram == 3'(k));
+      writeback_select[k] = writeback_request_select[k];
       feature_select[k] = feature_request && (feature_sram == 3'(k));
       stream_select[k] = stream_request && (stream_sram == 3'(k)) && !feature_select[k];
       port_valid[k] = feature_select[k] || stream_select[k];

@@ -24,6 +24,7 @@ module heron_write_back
 
   output logic                 request_valid,
   output logic                 request_write,
+  output logic [SRAM_COUNT-1:0] request_select,
   output logic [2:0]           request_sram,
   output logic [7:0]           request_address,
   output logic [255:0]         request_data,
@@ -300,28 +301,36 @@ module heron_write_back
     .out_tag  ()
   );
 
-  // Memory requests
+  // Memory requests, registered from the next state so that the SRAM ports
+  // see them straight from flops
+  logic [2:0] next_sram;
+  logic [7:0] next_address;
+
   always_comb begin
-    request_valid = 1'b0;
-    request_write = 1'b0;
-    request_sram = target_sram_q;
-    request_address = target_address_q;
-    case (state_q)
-      ROW_READ_TARGET: begin
-        request_valid = 1'b1;
+    next_sram = row_start ? target_sram : target_sram_q;
+    next_address = row_start ? target_address : target_address_q;
+    if (state_next == ROW_READ_OPERAND) begin
+      next_sram = operand_sram_q;
+      next_address = operand_address_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
+      request_select <= '0;
+      request_sram <= '0;
+      request_address <= '0;
+    end else begin
+      request_valid <= (state_next == ROW_READ_TARGET) || (state_next == ROW_READ_OPERAND) || (state_next == ROW_WRITE);
+      request_write <= (state_next == ROW_WRITE);
+      request_sram <= next_sram;
+      request_address <= next_address;
+      for (int k = 0; k < SRAM_COUNT; k++) begin
+        request_select[k] <= (next_sram == 3'(k)) && ((state_next == ROW_READ_TARGET) || (state_next == ROW_READ_OPERAND) || (state_next == ROW_WRITE));
       end
-      ROW_READ_OPERAND: begin
-        request_valid = 1'b1;
-        request_sram = operand_sram_q;
-        request_address = operand_address_q;
-      end
-      ROW_WRITE: begin
-        request_valid = 1'b1;
-        request_write = 1'b1;
-      end
-      default: begin
-      end
-    endcase
+    end
   end
 
   assign request_data = target_q;
