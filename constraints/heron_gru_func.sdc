@@ -1,0 +1,69 @@
+# heron_gru functional mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The kit's fakeram7_256x256 Liberty is one typical table that is used at
+# every corner, so its arcs carry 10 % in place of 5 %.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+
+# Scan shift is off in this mode. The shift mode has its own constraints.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Weight broadcast, north edge
+set wt_inputs [get_ports {wt_data[*] wt_valid}]
+set_input_delay {*}$outside -max 650 $wt_inputs
+set_input_delay {*}$outside -min 0 $wt_inputs
+set_output_delay {*}$outside -max 650 [get_ports wt_credit]
+set_output_delay {*}$outside -min 0 [get_ports wt_credit]
+
+# Correlation and flow, west edge
+set corr_inputs [get_ports {corr_data[*] corr_valid}]
+set_input_delay {*}$outside -max 450 $corr_inputs
+set_input_delay {*}$outside -min 0 $corr_inputs
+set_output_delay {*}$outside -max 450 [get_ports corr_ready]
+set_output_delay {*}$outside -min 0 [get_ports corr_ready]
+
+# Halo, east edge
+set halo_inputs [get_ports {halo_in_data[*] halo_in_valid halo_out_ready}]
+set halo_outputs [get_ports {halo_in_ready halo_out_data[*] halo_out_valid}]
+set_input_delay {*}$outside -max 500 $halo_inputs
+set_input_delay {*}$outside -min 0 $halo_inputs
+set_output_delay {*}$outside -max 500 $halo_outputs
+set_output_delay {*}$outside -min 0 $halo_outputs
+
+# Features in, hidden state out, south edge
+set south_inputs [get_ports {feat_data[*] feat_valid hid_ready}]
+set south_outputs [get_ports {feat_ready hid_data[*] hid_valid}]
+set_input_delay {*}$outside -max 400 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max 400 $south_outputs
+set_output_delay {*}$outside -min 0 $south_outputs
+
+# Reset and scan, south edge
+# rst_n goes straight into a port register, so half the cycle is left to
+# the accelerator's reset distribution, and scan_en gets the same. The scan
+# data ports get the south edge's 400 ps here because the SI pins are still
+# timed in this mode.
+set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

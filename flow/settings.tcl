@@ -1,0 +1,56 @@
+# Heron-GRU flow settings
+
+set design heron_gru
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir build/flow
+
+# Libraries
+set vt_flavours {L R SL}
+# DFFHQx4 has no scan twin, so barring it leaves every flop a DFFHQN
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set sram_master fakeram7_256x256
+set tap_master TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# Floorplan
+set target_utilization 0.54
+set aspect_ratio 1.5
+set core_margin_x 3.24
+set core_margin_y 2.16
+set logic_strip 25.0
+set macro_halo 2.0
+set min_row_width 14.0
+set tap_distance 25
+
+# SRAM instances by role, matched on the unescaped instance path. The RTL
+# numbers its memory ports H0 to H2, F0 to F2, A and G.
+set sram_paths {
+  h0 {g_memory[0]} h1 {g_memory[1]} h2 {g_memory[2]}
+  f0 {g_memory[3]} f1 {g_memory[4]} f2 {g_memory[5]}
+  a {g_memory[6]} g {g_memory[7]}
+}
+
+# SRAM columns from west to east, each listed from north to south
+set sram_columns {
+  {h2 g}
+  {h0 h1}
+  {f0 f1}
+  {f2 a}
+}
+
+# Pins
+set pin_layer_north_south M5
+set pin_layer_west_east M6
+
+# Power grid
+set top_supply_layer M9
+
+# Placement
+set place_density 0.60
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Scan
+set scan_chains 8
