@@ -6,7 +6,7 @@ out=build/bench_long
 mkdir -p "$out"
 
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
+"${VERILATOR:-verilator}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
   --x-initial unique --x-assign unique -j 4 --Mdir "$out/obj" --top-module heron_gru_tb -o bench \
   tests/models/ICGx1_ASAP7_75t_R.sv tests/models/fakeram7_256x256.sv $files >"$out/build.log" 2>&1 \
   || { echo "bench_long: Verilator build failed, see $out/build.log"; exit 1; }
