@@ -154,6 +154,20 @@ These checks are made in every run:
      - full_tile
      - One 32 x 24 iteration.
      - S2
+   * - ``scripts/fourstate_reset.sh``
+     - none, ties
+     - Four-state runs in Icarus Verilog with their own testbench
+       (``tests/fourstate/``). Every register and SRAM word starts unknown,
+       and ``rst_n`` is low in exactly the first 4 cycles. From the third edge
+       after ``rst_n`` is first sampled low, no control output
+       (``wt_credit``, every ready and valid, ``scan_out``) may be unknown,
+       and the ready and valid outputs and ``wt_credit`` must be low up to
+       edge 3. Idle for 500 cycles with unknown input data, the block must
+       grant 16 credits and raise ``feat_ready``. The ties case then runs with
+       G holding nothing but the correlation rows, and every ``hid_`` and
+       ``halo_out_`` beat must be known and match. ``scripts/check_scripts.sh``
+       repeats it with a 1-cycle reset, which must fail.
+     - R1, R6
 
 Every case has random nonzero pad weights in encoder block 10 (R6), and every
 run offers the next pass's halos as early as it can (R4). The first eight runs
@@ -182,3 +196,53 @@ Known weaknesses
   exercised mainly by the requantizer's unit test. Halo motion values are
   random INT8 including negative values, which a real neighbour never sends
   after ReLU.
+- Icarus takes a gated clock that goes from 0 to unknown as a rising edge,
+  so a flop behind a clock gate with an unknown enable is still clocked. The
+  four-state runs therefore cannot show a gate that stays closed in reset
+  (R1). A clock gate wrapper without its reset term passes them, and only
+  the gate-level runs from random starts can catch it.
+- Outside their beats ``hid_data`` and ``halo_out_data`` are unknown in the
+  four-state runs, which the interface allows, so they are checked on beats
+  only.
+
+Five mutants of signoff's draw survive. With each of them every output was
+the same as without it in every cycle of all eight runs, and none of them can
+change a port, for the reasons below. Signoff's mutation runs start every
+register at all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - register
+     - mutation
+     - why no port can show it
+   * - ``heron_fetch_sequencer``, ``gate_q``
+     - ``active_next && !busy_next`` stuck at 1
+     - The loop gate also opens while the issue side still holds the last
+       window. No op can leave in those cycles, because an op needs a free
+       window register, and the gated registers reload their own values. Only
+       power changes.
+   * - ``heron_phase_control``, ``stream_mode``
+     - the vertical pass's end condition inverted
+     - ``stream_mode`` is read only with ``stream_start``. The register takes
+       ``STREAM_HIDDEN`` in the first cycle of the vertical pass instead of
+       the last, and no stream starts in between.
+   * - ``heron_feature_decoder``, ``width``
+     - lost reset
+     - Every frame starts with a configuration packet, and nothing reads
+       ``width`` before it is loaded from that header.
+   * - ``heron_fetch_sequencer``, ``window_lanes``
+     - never loaded
+     - From all ones every lane stays enabled. Lanes at x >= W compute
+       bytes that the write-back drops, so only power changes. From an
+       unknown start the lanes stay unknown and the four-state ties run hangs.
+   * - ``heron_input_port`` of the halo port, ``write_select``
+     - lost reset
+     - From all ones every push writes all four entries, which gives the
+       right beat as long as the port holds at most one. The halo decoder
+       takes a beat in every cycle, because nothing else uses memory A during
+       an exchange, so the port never holds two (at most one in every run).
+       The four-state runs do not see it either, because an unknown gate
+       enable clocks every entry. The same lost reset in the feature or
+       correlation port, which do queue beats, fails the four-state ties run.
