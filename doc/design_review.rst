@@ -34,8 +34,10 @@ Findings of the first review
        driven by a flop on the free clock.
      - gatesim from three random starts and from all ones (planned with the
        netlist runs); the four-state Icarus run at the minimum reset length
-       (planned); bench run ``workload`` counts credits at partial load and
-       asserts one credit per beat and at most 16 outstanding
+       (``scripts/fourstate_reset.sh``), which cannot see a gate that stays
+       closed in reset because Icarus takes a gated clock going from 0 to X as
+       a rising edge; bench run ``workload`` counts credits at partial load
+       and asserts one credit per beat and at most 16 outstanding
    * - R2
      - The weight credit loop does not survive a reset. A source released by
        the same reset sends beat 0 while the FIFO is still in reset, so every
@@ -87,7 +89,7 @@ Findings of the first review
      - The window rows past channel 50 are forced to zero and the four pad
        weights of that beat are ignored.
      - every case has random nonzero pad weights; the four-state Icarus run
-       with G uninitialised (planned)
+       of ``ties`` with G uninitialised (``scripts/fourstate_reset.sh``)
    * - R7
      - The cell budget had no line for hold buffers on the 2,128 SRAM inputs
        (50 ps hold at every corner), about 4,300 to 10,600 cells if the SRAMs
