@@ -109,6 +109,18 @@ module heron_result_path
     endcase
   end
 
+  // Scale, shift and function of the block, registered so that the
+  // requantizer's product starts from flops
+  logic [7:0] scale_q;
+  logic [4:0] shift_q;
+  logic [1:0] function_q;
+
+  always_ff @(posedge read_clk) begin
+    scale_q <= scales[8*layer +: 8];
+    shift_q <= shifts[5*layer +: 5];
+    function_q <= function_code;
+  end
+
   // Requantizer
   logic                 result_valid;
   logic [7:0]           result_value;
@@ -122,9 +134,9 @@ module heron_result_path
     .scan_en    (scan_en),
     .in_valid   (value_valid_q),
     .in_value   (value_q),
-    .in_function(function_code),
-    .in_scale   (scales[8*layer +: 8]),
-    .in_shift   (shifts[5*layer +: 5]),
+    .in_function(function_q),
+    .in_scale   (scale_q),
+    .in_shift   (shift_q),
     .in_tag     ({value_channel_q, value_lane_q}),
     .out_valid  (result_valid),
     .out_value  (result_value),

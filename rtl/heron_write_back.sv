@@ -278,10 +278,21 @@ module heron_write_back
     end
   end
 
-  // Combine: g = RMUL(r, h) for r rows, h' = COMBINE(h, z, q) for q rows
-  logic combine_mode;
+  // Combine: g = RMUL(r, h) for r rows, h' = COMBINE(h, z, q) for q rows. Its
+  // result and hidden-state inputs are registered, so that the combine's
+  // products start from flops.
+  logic                 combine_mode;
+  logic [COLUMNS*8-1:0] combine_result_q;
+  logic [COLUMNS*8-1:0] combine_hidden_q;
 
   assign combine_mode = (block_q.job == JOB_Q);
+
+  always_ff @(posedge row_clk) begin
+    if ((state_q == ROW_WAIT) && (state_next == ROW_COMBINE)) begin
+      combine_result_q <= buffer_bytes;
+      combine_hidden_q <= combine_mode ? target_slice : operand_q;
+    end
+  end
 
   heron_combine #(
     .COLUMNS  (COLUMNS),
@@ -292,8 +303,8 @@ module heron_write_back
     .scan_en  (scan_en),
     .in_valid (combine_start_q),
     .in_mode  (combine_mode),
-    .in_result(buffer_bytes),
-    .in_hidden(combine_mode ? target_slice : operand_q),
+    .in_result(combine_result_q),
+    .in_hidden(combine_hidden_q),
     .in_update(operand_q),
     .in_tag   (1'b0),
     .out_valid(combine_valid),
