@@ -282,6 +282,7 @@ module heron_write_back
   // result and hidden-state inputs are registered, so that the combine's
   // products start from flops.
   logic                 combine_mode;
+  logic                 combine_mode_q;
   logic [COLUMNS*8-1:0] combine_result_q;
   logic [COLUMNS*8-1:0] combine_hidden_q;
 
@@ -289,6 +290,7 @@ module heron_write_back
 
   always_ff @(posedge row_clk) begin
     if ((state_q == ROW_WAIT) && (state_next == ROW_COMBINE)) begin
+      combine_mode_q <= combine_mode;
       combine_result_q <= buffer_bytes;
       combine_hidden_q <= combine_mode ? target_slice : operand_q;
     end
@@ -302,7 +304,7 @@ module heron_write_back
     .reset    (reset),
     .scan_en  (scan_en),
     .in_valid (combine_start_q),
-    .in_mode  (combine_mode),
+    .in_mode  (combine_mode_q),
     .in_result(combine_result_q),
     .in_hidden(combine_hidden_q),
     .in_update(operand_q),
