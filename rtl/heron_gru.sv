@@ -360,7 +360,6 @@ module heron_gru
   block_t               result_block;
   logic [2:0]           buffer_row;
   logic [COLUMNS*8-1:0] buffer_bytes;
-  logic                 rows_waiting;
 
   heron_result_path #(
     .COLUMNS(COLUMNS)
@@ -378,8 +377,7 @@ module heron_gru
     .row_ready    (row_ready),
     .result_block (result_block),
     .buffer_row   (buffer_row),
-    .buffer_bytes (buffer_bytes),
-    .rows_waiting (rows_waiting)
+    .buffer_bytes (buffer_bytes)
   );
 
   // Write-back
@@ -394,7 +392,6 @@ module heron_gru
     .result_block      (result_block),
     .buffer_row        (buffer_row),
     .buffer_bytes      (buffer_bytes),
-    .rows_waiting      (rows_waiting),
     .request_valid     (writeback_valid),
     .request_write     (writeback_write),
     .request_select    (writeback_request_select),

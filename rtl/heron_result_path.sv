@@ -26,8 +26,7 @@ module heron_result_path
   output logic                 row_ready,
   output block_t               result_block,
   input  logic [2:0]           buffer_row,
-  output logic [COLUMNS*8-1:0] buffer_bytes,
-  input  logic                 rows_waiting
+  output logic [COLUMNS*8-1:0] buffer_bytes
 );
 
   localparam int TAG_WIDTH = 3 + LANE_BITS;
@@ -143,22 +142,23 @@ module heron_result_path
     .out_tag    (result_tag)
   );
 
-  // Result buffer
-  logic [2:0] valid_delay_q;
+  // Result buffer, clocked while values are inside the requantizer, whatever
+  // its latency
+  logic [3:0] in_flight_q;
   logic       buffer_clk;
   logic [7:0] buffer [8][COLUMNS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_delay_q <= '0;
+      in_flight_q <= '0;
     end else begin
-      valid_delay_q <= {valid_delay_q[1:0], value_valid_q};
+      in_flight_q <= in_flight_q + (value_valid_q ? 4'd1 : 4'd0) - (result_valid ? 4'd1 : 4'd0);
     end
   end
 
   heron_clock_gate u_buffer_gate (
     .clk        (clk),
-    .enable     (valid_delay_q[2]),
+    .enable     (in_flight_q != 4'd0),
     .reset      (reset),
     .test_enable(scan_en),
     .gated_clk  (buffer_clk)
@@ -173,6 +173,21 @@ module heron_result_path
   always_ff @(posedge buffer_clk) begin
     if (result_valid) begin
       buffer[result_channel][result_lane] <= result_value;
+    end
+  end
+
+  // Block of each buffered row. The block leaving the requantizer changes with
+  // its first value, and each row keeps its own copy, so the write-back may
+  // start a row after the next block's capture.
+  block_t output_block_q;
+  block_t row_block [8];
+
+  always_ff @(posedge buffer_clk) begin
+    if (result_valid && (result_channel == 3'd0) && (result_lane == '0)) begin
+      output_block_q <= block_q;
+    end
+    if (result_valid && (result_lane == LANE_BITS'(COLUMNS - 1))) begin
+      row_block[result_channel] <= output_block_q;
     end
   end
 
@@ -191,12 +206,12 @@ module heron_result_path
     end
   end
 
-  assign result_block = block_q;
+  assign result_block = row_block[buffer_row];
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      capture_overrun: assert (!(capture_done && (reading_q || rows_waiting)));
-      requantizer_latency: assert (result_valid == valid_delay_q[2]);
+      capture_overrun: assert (!(capture_done && reading_q));
+      requantizer_balance: assert (!result_valid || (in_flight_q != 4'd0));
     end
   end
 

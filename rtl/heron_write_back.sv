@@ -20,7 +20,6 @@ module heron_write_back
   input  block_t               result_block,
   output logic [2:0]           buffer_row,
   input  logic [COLUMNS*8-1:0] buffer_bytes,
-  output logic                 rows_waiting,
 
   output logic                 request_valid,
   output logic                 request_write,
@@ -349,7 +348,6 @@ module heron_write_back
   assign request_data = target_q;
   assign request_write_next = (state_next == ROW_WRITE);
   assign buffer_row = row_q;
-  assign rows_waiting = (pending_q != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!reset) begin
