@@ -1,8 +1,8 @@
 // Shared requantizer with ReLU, sigmoid and tanh tables.
-// The first stage registers the accumulator times the layer scale, the second
-// divides by 2^shift with rounding half away from zero and saturates to INT8,
-// and the third applies the layer function. One value enters per cycle and
-// leaves three cycles later with its tag.
+// The inputs are registered first, then the accumulator times the layer scale.
+// The next two stages add the rounding constant, then shift by the layer's
+// shift and saturate to INT8, and the last applies the layer function. One
+// value enters per cycle and leaves five cycles later with its tag.
 module heron_requantizer #(
   parameter int TAG_WIDTH = 16
 ) (
@@ -89,32 +89,48 @@ module heron_requantizer #(
   endfunction
 
   // Stage valids
+  logic input_valid;
   logic scale_valid;
   logic round_valid;
+  logic saturate_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      input_valid <= 1'b0;
       scale_valid <= 1'b0;
       round_valid <= 1'b0;
+      saturate_valid <= 1'b0;
       out_valid <= 1'b0;
     end
     else begin
-      scale_valid <= in_valid;
+      input_valid <= in_valid;
+      scale_valid <= input_valid;
       round_valid <= scale_valid;
-      out_valid <= round_valid;
+      saturate_valid <= round_valid;
+      out_valid <= saturate_valid;
     end
   end
 
   // Clock gates
   // The first gate takes in_valid as its enable, so in_valid must come
   // straight from a flop to settle early in the cycle.
+  logic input_clk;
   logic scale_clk;
   logic round_clk;
+  logic saturate_clk;
   logic table_clk;
+
+  heron_clock_gate input_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
 
   heron_clock_gate scale_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (input_valid),
     .reset       (reset),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
@@ -128,44 +144,85 @@ module heron_requantizer #(
     .gated_clk   (round_clk)
   );
 
-  heron_clock_gate table_gate (
+  heron_clock_gate saturate_gate (
     .clk         (clk),
     .enable      (round_valid),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (saturate_clk)
+  );
+
+  heron_clock_gate table_gate (
+    .clk         (clk),
+    .enable      (saturate_valid),
     .reset       (reset),
     .test_enable (scan_en),
     .gated_clk   (table_clk)
   );
 
+  // Input registers
+  logic signed [23:0]    input_value;
+  logic [7:0]            input_scale;
+  logic [4:0]            input_shift;
+  logic [1:0]            input_function;
+  logic [TAG_WIDTH-1:0]  input_tag;
+
+  always_ff @(posedge input_clk) begin
+    input_value <= in_value;
+    input_scale <= in_scale;
+    input_shift <= in_shift;
+    input_function <= in_function;
+    input_tag <= in_tag;
+  end
+
   // Scale
+  // The rounding constant depends only on the shift and the sign of the
+  // product, so it is formed here beside the multiplier. A negative product
+  // takes one less, which makes the floor of the arithmetic shift round ties
+  // away from zero.
+  logic                  negative;
+  logic signed [33:0]    rounding_bias;
   logic signed [32:0]    scaled;
+  logic signed [33:0]    scale_bias;
   logic [4:0]            scale_shift;
   logic [1:0]            scale_function;
   logic [TAG_WIDTH-1:0]  scale_tag;
 
-  always_ff @(posedge scale_clk) begin
-    scaled <= $signed(in_value) * $signed({1'b0, in_scale});
-    scale_shift <= in_shift;
-    scale_function <= in_function;
-    scale_tag <= in_tag;
-  end
-
-  // Round and saturate
-  // For a negative value the rounding constant is one less, which makes the
-  // floor of the arithmetic shift round ties away from zero.
-  logic signed [33:0] rounding_bias;
-  logic signed [33:0] biased;
-  logic signed [33:0] shifted;
-  logic signed [7:0]  saturated;
+  assign negative = input_value[23] && (input_scale != 8'd0);
 
   always_comb begin
-    if (scale_shift == 5'd0)
+    if (input_shift == 5'd0)
       rounding_bias = '0;
     else
-      rounding_bias = (34'sd1 <<< (scale_shift - 5'd1)) - 34'(scaled < 0);
+      rounding_bias = (34'sd1 <<< (input_shift - 5'd1)) - 34'(negative);
   end
 
-  assign biased = scaled + rounding_bias;
-  assign shifted = biased >>> scale_shift;
+  always_ff @(posedge scale_clk) begin
+    scaled <= input_value * $signed({1'b0, input_scale});
+    scale_bias <= rounding_bias;
+    scale_shift <= input_shift;
+    scale_function <= input_function;
+    scale_tag <= input_tag;
+  end
+
+  // Round
+  logic signed [33:0]    biased;
+  logic [4:0]            round_shift;
+  logic [1:0]            round_function;
+  logic [TAG_WIDTH-1:0]  round_tag;
+
+  always_ff @(posedge round_clk) begin
+    biased <= scaled + scale_bias;
+    round_shift <= scale_shift;
+    round_function <= scale_function;
+    round_tag <= scale_tag;
+  end
+
+  // Shift and saturate
+  logic signed [33:0]    shifted;
+  logic signed [7:0]     saturated;
+
+  assign shifted = biased >>> round_shift;
 
   always_comb begin
     if (shifted > 34'sd127)
@@ -177,13 +234,13 @@ module heron_requantizer #(
   end
 
   logic signed [7:0]     rounded;
-  logic [1:0]            round_function;
-  logic [TAG_WIDTH-1:0]  round_tag;
+  logic [1:0]            saturate_function;
+  logic [TAG_WIDTH-1:0]  saturate_tag;
 
-  always_ff @(posedge round_clk) begin
+  always_ff @(posedge saturate_clk) begin
     rounded <= saturated;
-    round_function <= scale_function;
-    round_tag <= scale_tag;
+    saturate_function <= round_function;
+    saturate_tag <= round_tag;
   end
 
   // Function tables
@@ -199,13 +256,13 @@ module heron_requantizer #(
 
   assign segment = {~rounded[7], rounded[6:4]};
   assign position = rounded[3:0];
-  assign table_offset = round_function == FUNCTION_SIGMOID ? sigmoid_offset(segment) : tanh_offset(segment);
+  assign table_offset = saturate_function == FUNCTION_SIGMOID ? sigmoid_offset(segment) : tanh_offset(segment);
   assign table_slope = table_slope_of(segment);
   assign slope_product = table_slope * position;
   assign table_value = 8'(table_offset + $signed({4'd0, 6'((slope_product + 10'd8) >> 4)}));
 
   always_comb begin
-    case (round_function)
+    case (saturate_function)
       FUNCTION_RELU: function_value = rounded[7] ? 8'd0 : rounded;
       FUNCTION_SIGMOID: function_value = table_value;
       FUNCTION_TANH: function_value = table_value;
@@ -215,7 +272,7 @@ module heron_requantizer #(
 
   always_ff @(posedge table_clk) begin
     out_value <= function_value;
-    out_tag <= round_tag;
+    out_tag <= saturate_tag;
   end
 
 endmodule

@@ -2,7 +2,7 @@
 module heron_requantizer_tb;
 
   localparam int TAG_WIDTH = 20;
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 5;
 
   logic                 clk = 1'b0;
   logic                 reset = 1'b1;
