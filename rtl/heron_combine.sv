@@ -1,7 +1,9 @@
 // Per-byte gate and combine arithmetic of the write-back.
 // Mode 0 forms r x h, and mode 1 forms 256 h + z (q - h) at full width. The
-// first stage registers the product and the second adds 256 h, divides by 256
-// with rounding half away from zero and registers the bytes.
+// first stage registers the inputs, the second the difference q - h and the
+// multiplier operands of the mode, and the third the product. The fourth adds
+// 256 h, divides by 256 with rounding half away from zero and registers the
+// bytes.
 module heron_combine #(
   parameter int COLUMNS = 8,
   parameter int TAG_WIDTH = 16
@@ -21,15 +23,21 @@ module heron_combine #(
 );
 
   // Stage valids
+  logic input_valid;
+  logic operand_valid;
   logic product_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      input_valid <= 1'b0;
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
       out_valid <= 1'b0;
     end
     else begin
-      product_valid <= in_valid;
+      input_valid <= in_valid;
+      operand_valid <= input_valid;
+      product_valid <= operand_valid;
       out_valid <= product_valid;
     end
   end
@@ -37,12 +45,30 @@ module heron_combine #(
   // Clock gates
   // The first gate takes in_valid as its enable, so in_valid must come
   // straight from a flop to settle early in the cycle.
+  logic input_clk;
+  logic operand_clk;
   logic product_clk;
   logic round_clk;
 
-  heron_clock_gate product_gate (
+  heron_clock_gate input_gate (
     .clk         (clk),
     .enable      (in_valid),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  heron_clock_gate operand_gate (
+    .clk         (clk),
+    .enable      (input_valid),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  heron_clock_gate product_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
     .reset       (reset),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
@@ -57,12 +83,26 @@ module heron_combine #(
   );
 
   // Shared stage registers
+  logic                 input_mode;
+  logic [TAG_WIDTH-1:0] input_tag;
+  logic                 operand_mode;
+  logic [TAG_WIDTH-1:0] operand_tag;
   logic                 product_mode;
   logic [TAG_WIDTH-1:0] product_tag;
 
+  always_ff @(posedge input_clk) begin
+    input_mode <= in_mode;
+    input_tag <= in_tag;
+  end
+
+  always_ff @(posedge operand_clk) begin
+    operand_mode <= input_mode;
+    operand_tag <= input_tag;
+  end
+
   always_ff @(posedge product_clk) begin
-    product_mode <= in_mode;
-    product_tag <= in_tag;
+    product_mode <= operand_mode;
+    product_tag <= operand_tag;
   end
 
   always_ff @(posedge round_clk) begin
@@ -71,16 +111,30 @@ module heron_combine #(
 
   for (genvar column = 0; column < COLUMNS; column++) begin : byte_slice
 
-    // Operands
+    // Input registers
+    logic signed [7:0] result;
     logic signed [7:0] hidden;
-    logic signed [8:0] factor;
-    logic signed [8:0] difference;
-    logic signed [8:0] multiplicand;
+    logic [7:0]        update;
 
-    assign hidden = in_hidden[8*column +: 8];
-    assign difference = $signed(in_result[8*column +: 8]) - hidden;
-    assign factor = in_mode ? $signed({1'b0, in_update[8*column +: 8]}) : $signed({1'b0, in_result[8*column +: 8]});
-    assign multiplicand = in_mode ? difference : 9'(hidden);
+    always_ff @(posedge input_clk) begin
+      result <= in_result[8*column +: 8];
+      hidden <= in_hidden[8*column +: 8];
+      update <= in_update[8*column +: 8];
+    end
+
+    // Operands
+    logic signed [8:0] difference;
+    logic signed [8:0] factor;
+    logic signed [8:0] multiplicand;
+    logic signed [7:0] operand_hidden;
+
+    assign difference = result - hidden;
+
+    always_ff @(posedge operand_clk) begin
+      factor <= input_mode ? $signed({1'b0, update}) : $signed({1'b0, result});
+      multiplicand <= input_mode ? difference : 9'(hidden);
+      operand_hidden <= hidden;
+    end
 
     // Product
     logic signed [16:0] product;
@@ -88,7 +142,7 @@ module heron_combine #(
 
     always_ff @(posedge product_clk) begin
       product <= factor * multiplicand;
-      product_hidden <= hidden;
+      product_hidden <= operand_hidden;
     end
 
     // Round once

@@ -3,7 +3,7 @@ module heron_combine_tb;
 
   localparam int COLUMNS = 8;
   localparam int TAG_WIDTH = 24;
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 4;
 
   logic                 clk = 1'b0;
   logic                 reset = 1'b1;
