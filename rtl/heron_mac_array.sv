@@ -1,9 +1,9 @@
 // MAC array: COLUMNS pixel lanes of five signed 8 x 8 multipliers.
 // Each lane registers its own copy of the broadcast weights and, when asked,
-// its five window bytes, registers the five products in the next cycle, and
-// in the cycle after adds their sum to one of its eight 24-bit accumulators.
-// The last input of a block also writes the final sum into the capture bank,
-// which the requantizer side reads while the next block runs.
+// its five window bytes, then the five products, then their sum, and in the
+// cycle after adds the sum to one of its eight 24-bit accumulators. The last
+// input of a block also writes the final sum into the capture bank, which the
+// requantizer side reads while the next block runs.
 module heron_mac_array #(
   parameter int COLUMNS = 8
 ) (
@@ -31,24 +31,27 @@ module heron_mac_array #(
   for (genvar lane = 0; lane < COLUMNS; lane++) begin : lane_slice
 
     // Stage valids and accumulator selects
-    // The one-hot selects are registered in the multiply cycle, so that the
-    // gate of each accumulator and capture register has a flop as enable.
+    // The one-hot selects are registered in the sum cycle, so that the gate
+    // of each accumulator and capture register has a flop as enable.
     logic                multiply_valid;
-    logic                multiply_last;
-    logic [2:0]          multiply_channel;
+    logic                product_valid;
+    logic                product_last;
+    logic [2:0]          product_channel;
     logic [CHANNELS-1:0] accumulate_select;
     logic [CHANNELS-1:0] capture_select;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         multiply_valid <= 1'b0;
+        product_valid <= 1'b0;
         accumulate_select <= '0;
         capture_select <= '0;
       end
       else begin
         multiply_valid <= issue_lane_valid[lane];
-        accumulate_select <= multiply_valid ? CHANNELS'(1) << multiply_channel : '0;
-        capture_select <= multiply_valid & multiply_last ? CHANNELS'(1) << multiply_channel : '0;
+        product_valid <= multiply_valid;
+        accumulate_select <= product_valid ? CHANNELS'(1) << product_channel : '0;
+        capture_select <= product_valid & product_last ? CHANNELS'(1) << product_channel : '0;
       end
     end
 
@@ -58,6 +61,7 @@ module heron_mac_array #(
     logic weight_clk;
     logic operand_clk;
     logic product_clk;
+    logic sum_clk;
 
     heron_clock_gate weight_gate (
       .clk         (clk),
@@ -83,12 +87,22 @@ module heron_mac_array #(
       .gated_clk   (product_clk)
     );
 
+    heron_clock_gate sum_gate (
+      .clk         (clk),
+      .enable      (product_valid),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
     // Weight broadcast and operand registers
     // These load on every pulse of their gated clock, so the gate is their
     // only enable.
     logic signed [7:0] weights [TAPS];
     logic signed [7:0] operands [TAPS];
+    logic [2:0]        multiply_channel;
     logic              multiply_clear;
+    logic              multiply_last;
 
     always_ff @(posedge weight_clk) begin
       for (int tap = 0; tap < TAPS; tap++)
@@ -105,21 +119,22 @@ module heron_mac_array #(
 
     // Products
     logic signed [15:0] products [TAPS];
-    logic [2:0]         accumulate_channel;
-    logic               accumulate_clear;
+    logic               product_clear;
 
     always_ff @(posedge product_clk) begin
       for (int tap = 0; tap < TAPS; tap++)
         products[tap] <= weights[tap] * operands[tap];
-      accumulate_channel <= multiply_channel;
-      accumulate_clear <= multiply_clear;
+      product_channel <= multiply_channel;
+      product_clear <= multiply_clear;
+      product_last <= multiply_last;
     end
 
-    // Sum and accumulate
-    logic signed [17:0] product_sum;
-    logic signed [23:0] accumulators [CHANNELS];
-    logic signed [23:0] accumulate_base;
-    logic signed [23:0] accumulate_result;
+    // Sum
+    // The accumulator read select is one-hot and all zero on a clear, so the
+    // accumulate cycle needs neither a channel decode nor a clear multiplexer.
+    logic signed [17:0]  product_sum;
+    logic signed [17:0]  sum;
+    logic [CHANNELS-1:0] accumulate_read;
 
     always_comb begin
       product_sum = '0;
@@ -127,8 +142,23 @@ module heron_mac_array #(
         product_sum = product_sum + 18'(products[tap]);
     end
 
-    assign accumulate_base = accumulate_clear ? '0 : accumulators[accumulate_channel];
-    assign accumulate_result = accumulate_base + 24'(product_sum);
+    always_ff @(posedge sum_clk) begin
+      sum <= product_sum;
+      accumulate_read <= product_clear ? '0 : CHANNELS'(1) << product_channel;
+    end
+
+    // Accumulate
+    logic signed [23:0] accumulators [CHANNELS];
+    logic signed [23:0] accumulate_base;
+    logic signed [23:0] accumulate_result;
+
+    always_comb begin
+      accumulate_base = '0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        accumulate_base = accumulate_base | (accumulators[channel] & {24{accumulate_read[channel]}});
+    end
+
+    assign accumulate_result = accumulate_base + 24'(sum);
 
     // Accumulators and capture bank
     // Each register has its own gate, so an accumulate clocks 24 flops of
@@ -179,23 +209,26 @@ module heron_mac_array #(
 
   // Block completion
   // Channel 7 is the last capture of a block, and its sum is written at the
-  // end of the second cycle after issue.
+  // end of the third cycle after issue.
   logic block_end_issue;
   logic block_end_multiply;
-  logic block_end_accumulate;
+  logic block_end_product;
+  logic block_end_sum;
 
   assign block_end_issue = (|issue_lane_valid) & issue_last & (issue_channel == 3'd7);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       block_end_multiply <= 1'b0;
-      block_end_accumulate <= 1'b0;
+      block_end_product <= 1'b0;
+      block_end_sum <= 1'b0;
       capture_done <= 1'b0;
     end
     else begin
       block_end_multiply <= block_end_issue;
-      block_end_accumulate <= block_end_multiply;
-      capture_done <= block_end_accumulate;
+      block_end_product <= block_end_multiply;
+      block_end_sum <= block_end_product;
+      capture_done <= block_end_sum;
     end
   end
 

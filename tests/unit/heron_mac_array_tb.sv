@@ -6,6 +6,7 @@ module heron_mac_array_tb #(
   localparam int TAPS = 5;
   localparam int CHANNELS = 8;
   localparam int LANE_BITS = $clog2(COLUMNS);
+  localparam int LATENCY = 4;
 
   logic                    clk = 1'b0;
   logic                    reset = 1'b1;
@@ -74,6 +75,7 @@ module heron_mac_array_tb #(
   int weight_pulses [COLUMNS];
   int operand_pulses [COLUMNS];
   int product_pulses [COLUMNS];
+  int sum_pulses [COLUMNS];
   int accumulator_pulses [COLUMNS];
   int capture_pulses [COLUMNS];
 
@@ -84,6 +86,8 @@ module heron_mac_array_tb #(
       if (!reset) operand_pulses[lane]++;
     always @(posedge dut.lane_slice[lane].product_clk)
       if (!reset) product_pulses[lane]++;
+    always @(posedge dut.lane_slice[lane].sum_clk)
+      if (!reset) sum_pulses[lane]++;
     for (genvar channel = 0; channel < CHANNELS; channel++) begin : bank
       always @(posedge dut.lane_slice[lane].bank[channel].accumulator_clk)
         if (!reset) accumulator_pulses[lane]++;
@@ -202,7 +206,7 @@ module heron_mac_array_tb #(
       end
       else begin
         snapshot = snapshots.pop_front();
-        if (cycle != snapshot.issue_cycle + 3)
+        if (cycle != snapshot.issue_cycle + LATENCY)
           fail($sformatf("capture_done %0d cycles after the last issue", cycle - snapshot.issue_cycle));
         for (int channel = 0; channel < CHANNELS; channel++)
           for (int lane = 0; lane < COLUMNS; lane++) begin
@@ -219,7 +223,7 @@ module heron_mac_array_tb #(
         blocks_checked++;
       end
     end
-    if (snapshots.size() > 0 && cycle > snapshots[0].issue_cycle + 3)
+    if (snapshots.size() > 0 && cycle > snapshots[0].issue_cycle + LATENCY)
       fail("capture_done missing");
   end
 
@@ -262,12 +266,12 @@ module heron_mac_array_tb #(
       fail($sformatf("%0d blocks never signalled capture_done", snapshots.size()));
     for (int lane = 0; lane < COLUMNS; lane++) begin
       if (weight_pulses[lane] != expected_weight[lane] || product_pulses[lane] != expected_weight[lane] ||
-          accumulator_pulses[lane] != expected_weight[lane] || operand_pulses[lane] != expected_operand[lane] ||
-          capture_pulses[lane] != expected_capture[lane])
-        fail($sformatf("lane %0d clock pulses: weight %0d product %0d accumulator %0d operand %0d capture %0d, expected %0d %0d %0d %0d %0d",
-                       lane, weight_pulses[lane], product_pulses[lane], accumulator_pulses[lane], operand_pulses[lane],
-                       capture_pulses[lane], expected_weight[lane], expected_weight[lane], expected_weight[lane],
-                       expected_operand[lane], expected_capture[lane]));
+          sum_pulses[lane] != expected_weight[lane] || accumulator_pulses[lane] != expected_weight[lane] ||
+          operand_pulses[lane] != expected_operand[lane] || capture_pulses[lane] != expected_capture[lane])
+        fail($sformatf("lane %0d clock pulses: weight %0d product %0d sum %0d accumulator %0d operand %0d capture %0d, expected %0d %0d %0d %0d %0d %0d",
+                       lane, weight_pulses[lane], product_pulses[lane], sum_pulses[lane], accumulator_pulses[lane],
+                       operand_pulses[lane], capture_pulses[lane], expected_weight[lane], expected_weight[lane],
+                       expected_weight[lane], expected_weight[lane], expected_operand[lane], expected_capture[lane]));
     end
 
     if (errors == 0 && blocks_checked > 300)
