@@ -206,8 +206,9 @@ weight broadcast to 5 x ``COLUMNS``       FIFO output register, then broadcast r
 multipliers                               replicated per lane
 SRAM read to window                       218 ps clock-to-output (240 ps with the 10 % derate),
                                           register right after the word select
-lane accumulate                           products registered, then the five-product sum and
-                                          the 24-bit add with clear in one cycle
+lane accumulate                           products registered, five-product sum registered,
+                                          then the accumulator select and the 24-bit add with
+                                          clear in one cycle
 read buses into the collector             short and straight from the pin edges that face it
 clock-gate enables                        registered next to the gate
 SRAM inputs                               50 ps hold at every corner: SRAM clock pins about
