@@ -93,7 +93,9 @@ module heron_stream_out
   logic [9:0] index_q;
   logic [9:0] base_q;
 
-  assign request_sram = (channel_q[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index_q[9:8]};
+  logic [2:0] request_sram_q;
+
+  assign request_sram = request_sram_q;
   assign request_address = index_q[7:0];
   assign word_last_read = (mode_q != STREAM_COLUMN_HALO) || (read_q == 4'd15) || (read_row == height - 5'd1);
 
@@ -226,12 +228,10 @@ module heron_stream_out
       iteration_q <= '0;
       last_q <= 1'b0;
       first_word_q <= 1'b0;
-      channel_q <= '0;
       side_q <= 1'b0;
       part_q <= 1'b0;
       row_q <= '0;
       read_q <= '0;
-      index_q <= '0;
       base_q <= '0;
     end else if (start) begin
       active_q <= 1'b1;
@@ -239,16 +239,10 @@ module heron_stream_out
       iteration_q <= start_iteration;
       last_q <= start_last;
       first_word_q <= 1'b1;
-      channel_q <= '0;
       part_q <= 1'b0;
       row_q <= '0;
       read_q <= '0;
       base_q <= '0;
-      if ((start_mode == STREAM_ROW_HALO) && border[2]) begin
-        index_q <= {5'b00000, height} - 10'd2;
-      end else begin
-        index_q <= '0;
-      end
       if (start_mode == STREAM_COLUMN_HALO) begin
         side_q <= border[0];
         finished_q <= border[0] && border[1];
@@ -265,11 +259,9 @@ module heron_stream_out
       end
       if (read_granted && !word_last_read) begin
         read_q <= read_q + 4'd1;
-        index_q <= index_q + 10'd1;
       end
       if (word_granted) begin
         read_q <= '0;
-        index_q <= next_word_index;
         if ((mode_q == STREAM_HIDDEN) ? (row_q == height - 5'd1) : !(part_advance || next_side)) begin
           base_q <= next_base;
         end
@@ -281,7 +273,6 @@ module heron_stream_out
           STREAM_HIDDEN: begin
             if (row_q == height - 5'd1) begin
               row_q <= '0;
-              channel_q <= channel_q + 6'd1;
             end else begin
               row_q <= row_q + 5'd1;
             end
@@ -295,13 +286,50 @@ module heron_stream_out
                 side_q <= 1'b1;
               end else begin
                 side_q <= !first_side_on;
-                channel_q <= channel_q + 6'd1;
               end
             end
           end
         endcase
       end
     end
+  end
+
+  // Channel and word index, with the SRAM of the next read worked out ahead
+  // of the register, so that a read request leaves from flops and the
+  // arbitration in the memory ports does not start behind the adder.
+  logic [5:0] channel_next;
+  logic [9:0] index_next;
+
+  always_comb begin
+    channel_next = channel_q;
+    index_next = index_q;
+    if (reset || start) begin
+      channel_next = '0;
+      index_next = '0;
+      if (!reset && (start_mode == STREAM_ROW_HALO) && border[2]) begin
+        index_next = {5'b00000, height} - 10'd2;
+      end
+    end else begin
+      if (read_granted && !word_last_read) begin
+        index_next = index_q + 10'd1;
+      end
+      if (word_granted) begin
+        index_next = next_word_index;
+        if (mode_q == STREAM_HIDDEN) begin
+          if (row_q == height - 5'd1) begin
+            channel_next = channel_q + 6'd1;
+          end
+        end else if (!part_advance && !next_side) begin
+          channel_next = channel_q + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge stream_clk) begin
+    channel_q <= channel_next;
+    index_q <= index_next;
+    request_sram_q <= (channel_next[5] ? SRAM_F0 : SRAM_H0) + {1'b0, index_next[9:8]};
   end
 
   // Assembly register
