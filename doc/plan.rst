@@ -62,7 +62,7 @@ Size and ``COLUMNS``
 --------------------
 
 The first synthesis (ORFS with Yosys and ABC at the WC corner, run record
-runs/synth_trials.rst) counted the cells of each unit at ``COLUMNS`` 6, 7 and 8.
+runs/synth-01.rst) counted the cells of each unit at ``COLUMNS`` 6, 7 and 8.
 
 ================================ ========= ========= =========
 unit                             6         7         8
@@ -228,8 +228,10 @@ Floorplan
 The die is a rectangle 1.5 wide to 1 high, sized for 54 % utilization. With
 about 12,600 um2 of standard cells (95,000 cells at ``COLUMNS`` 8) and
 8 x 33.25 x 84 um = 22,344 um2 of SRAM, the core is
-(12,600 + 22,344) / 0.54 = 64,700 um2, about 312 x 208 um. The plan's first
-estimate (7,700 um2, 289 x 193 um) was too small. The flow computes the
+(12,600 + 22,344) / 0.54 = 64,700 um2, about 312 x 208 um. The flow sizes it
+from the synthesized area (11,681 um2 before scan) to 307.8 x 205.2 um (run
+place-01). The plan's first estimate (7,700 um2, 289 x 193 um) was too
+small. The flow computes the
 outline from the synthesized area, and the outline is fixed at RTL freeze.
 
 ::
@@ -248,7 +250,7 @@ The SRAMs stand in four columns of two, 168 um high, with their pins toward
 the centre: the west columns mirrored (pins east), the east columns
 unmirrored (pins west). The outer columns sit flush with the core edge, and a
 logic strip of about 25 um lies between each outer column's pins and the
-inner column's back, which leaves about 312 - 4 x 33.25 - 2 x 25 = 129 um for
+inner column's back, which leaves about 308 - 4 x 33.25 - 2 x 25 = 125 um for
 the centre. Buses from the strips cross the inner columns on M6, since the
 SRAMs block only M1 to M4. G sits next to the correlation port and A next to
 the halo port. West and east pins are on M6, above the SRAMs' obstructions,
