@@ -38,7 +38,8 @@ $(STAMPS)/pdn: $(STAMPS)/floorplan FORCE
 $(STAMPS)/scan: $(STAMPS)/pdn FORCE
 	@$(STAMP) $@ $(STAMPS)/pdn $(COMMON) flow/scripts/scan.tcl
 $(STAMPS)/place: $(STAMPS)/scan FORCE
-	@$(STAMP) $@ $(STAMPS)/scan NUM_CORES=$(NUM_CORES) $(COMMON) flow/scripts/place.tcl flow/scripts/stitch.tcl
+	@$(STAMP) $@ $(STAMPS)/scan NUM_CORES=$(NUM_CORES) $(COMMON) \
+	  flow/scripts/global_place.tcl flow/scripts/stitch.tcl flow/scripts/place.tcl
 $(STAMPS)/report_place: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place $(COMMON) flow/scripts/report_place.tcl
 
@@ -47,9 +48,9 @@ synth: $(FLOW)/1_synth.v
 $(FLOW)/1_synth.v: $(STAMPS)/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
 	rm -rf $(ORFS)/*/asap7/heron_gru/columns$(COLUMNS)
+	(git rev-parse --short HEAD; git diff --quiet HEAD -- $(RTL_FILES) || echo +) | tr -d '\n' > $(FLOW)/1_synth.commit
 	$(ORFS_SYNTH) FLOW_VARIANT=columns$(COLUMNS) COLUMNS=$(COLUMNS) synth
 	cp $(ORFS)/results/asap7/heron_gru/columns$(COLUMNS)/1_2_yosys.v $@
-	(git rev-parse --short HEAD; git diff --quiet HEAD -- $(RTL_FILES) || echo +) | tr -d '\n' > $(FLOW)/1_synth.commit
 	mkdir -p $(LOGS)
 	COLUMNS=$(COLUMNS) $(RUN) $(LOGS)/1_count_cells.log flow/scripts/count_cells.tcl
 
@@ -69,7 +70,8 @@ $(FLOW)/4_scan.odb: $(STAMPS)/scan $(FLOW)/3_pdn.odb
 
 place: $(FLOW)/5_place.odb $(FLOW)/reports/place/metrics.csv
 $(FLOW)/5_place.odb: $(STAMPS)/place $(FLOW)/4_scan.odb
-	$(RUN) $(LOGS)/5_place.log flow/scripts/place.tcl
+	$(RUN) $(LOGS)/5_1_global_place.log flow/scripts/global_place.tcl
+	$(RUN) $(LOGS)/5_2_place.log flow/scripts/place.tcl
 $(FLOW)/reports/place/metrics.csv: $(STAMPS)/report_place $(FLOW)/5_place.odb
 	$(RUN) $(LOGS)/5_report_place.log flow/scripts/report_place.tcl
 

@@ -4,7 +4,7 @@
 
 source flow/scripts/load.tcl
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-read_db $flow_dir/5_place.odb
+read_db [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/5_place.odb"}]
 read_libs SS
 read_sdc constraints/heron_gru_$mode.sdc
 
@@ -17,6 +17,18 @@ proc fail {message} {
 }
 
 # Constraints
+# OpenSTA passes no edge through an ICG whose SE is held high, which would
+# leave every register behind a clock gate untimed in the shift mode. The
+# check holds the scan flops' SE pins there in place of the port.
+if {$mode eq "shift"} {
+  set enables {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "SE"} { lappend enables $pin }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $enables
+}
+
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
   -no_clock -multiple_clock -loops -generated_clocks

@@ -67,10 +67,12 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)
   error "no congestion table in the global route's report"
 }
 
-# Pictures
+# Pictures: the full layout, and small heat maps of cell density and of
+# the global route's congestion
 set hidden {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -width 1200 {*}$hidden $reports/place.png
-save_image -width 1200 {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} $reports/congestion.png
+save_image -width 1600 {*}$hidden $reports/place.png
+save_image -width 800 {*}$hidden -display_option {{Heat Maps/Placement Density} true} $reports/place_density.png
+save_image -width 600 {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} $reports/congestion.png
 
 set out [open $reports/metrics.csv w]
 puts $out "stage,wns_ps,tns_ps,hold_ps,overflow,cells,cell_area_um2,slvt_pct,scan_flops,clock_gates"

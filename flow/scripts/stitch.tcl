@@ -133,11 +133,16 @@ proc stitch_chains {count report} {
       [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
     set order [lmap entry $order { lindex $entry 0 }]
 
-    # Move a reset stage away from the end of the chain
-    set last [expr {[llength $order] - 1}]
-    while {[dict exists $stages [[lindex $order $last] getName]]} {
-      set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
+    # Move the nearest flop that is no reset stage to the end of the chain
+    set end [expr {[llength $order] - 1}]
+    set last $end
+    while {$last >= 0 && [dict exists $stages [[lindex $order $last] getName]]} {
       incr last -1
+    }
+    if {$last < 0} { error "chain $chain holds only reset stages" }
+    if {$last != $end} {
+      set moved [lindex $order $last]
+      set order [concat [lreplace $order $last $last] [list $moved]]
     }
 
     set net [port_net "scan_in\[$chain\]"]
