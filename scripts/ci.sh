@@ -32,7 +32,7 @@ step cases python3 model/heron_model.py tests/cases/*/
 step unit bash tests/unit/run.sh
 
 # RTL against the testbench, with mutants
-step bench signoff run signoff/heron_gru.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_bench
+step bench signoff run signoff/heron_gru.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_bench
 
 # long runs outside the signoff bench
 step long bash scripts/bench_long.sh
