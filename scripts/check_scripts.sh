@@ -38,4 +38,7 @@ expect_failure model_case "hid differs" python3 model/heron_model.py "$out/bad_c
 # long runs without a simulator on the path
 expect_failure bench_long "Verilator build failed" env VERILATOR=/nonexistent/verilator bash scripts/bench_long.sh
 
+# scan shift on a netlist with one SI tied low
+expect_failure scan_shift "trace FAIL, shift FAIL" bash tests/scan/cut_chain.sh
+
 exit $status
