@@ -24,7 +24,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn scan place check-place bench synth-trials clean FORCE
+.PHONY: all synth floorplan pdn scan place check-place cts route final gds signoff bench synth-trials clean FORCE
 all: place
 
 # Stamps hold a hash of each stage's inputs and change only with it
@@ -42,6 +42,17 @@ $(STAMPS)/place: $(STAMPS)/scan FORCE
 	  flow/scripts/global_place.tcl flow/scripts/stitch.tcl flow/scripts/place.tcl
 $(STAMPS)/report_place: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place $(COMMON) flow/scripts/report_place.tcl
+ROUTE_COMMON := $(COMMON) flow/settings_route.tcl flow/scripts/load_corners.tcl
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@$(STAMP) $@ $(STAMPS)/place NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/cts.tcl constraints/heron_gru_func.sdc
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl
+$(STAMPS)/drt: $(STAMPS)/grt FORCE
+	@$(STAMP) $@ $(STAMPS)/grt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
+$(STAMPS)/final: $(STAMPS)/drt FORCE
+	@$(STAMP) $@ $(STAMPS)/drt $(ROUTE_COMMON) flow/scripts/finish.tcl
+$(STAMPS)/gds: $(STAMPS)/final FORCE
+	@$(STAMP) $@ $(STAMPS)/final flow/scripts/gds.sh
 
 # Synthesis
 synth: $(FLOW)/1_synth.v
@@ -75,6 +86,29 @@ $(FLOW)/5_place.odb: $(STAMPS)/place $(FLOW)/4_scan.odb
 $(FLOW)/reports/place/metrics.csv: $(STAMPS)/report_place $(FLOW)/5_place.odb
 	$(RUN) $(LOGS)/5_report_place.log flow/scripts/report_place.tcl
 
+# Clock tree, routing, fill and GDS
+cts: $(FLOW)/6_cts.odb
+$(FLOW)/6_cts.odb: $(STAMPS)/cts $(FLOW)/5_place.odb
+	$(RUN) $(LOGS)/6_cts.log flow/scripts/cts.tcl
+
+route: $(FLOW)/7_route.odb
+$(FLOW)/7_1_grt.odb: $(STAMPS)/grt $(FLOW)/6_cts.odb
+	$(RUN) $(LOGS)/7_1_global_route.log flow/scripts/global_route.tcl
+$(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb
+	$(RUN) $(LOGS)/7_2_detailed_route.log flow/scripts/detailed_route.tcl
+
+final: $(FLOW)/final.odb
+$(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_route.odb
+	$(RUN) $(LOGS)/8_finish.log flow/scripts/finish.tcl
+
+gds: $(FLOW)/final.gds
+$(FLOW)/final.gds: $(STAMPS)/gds $(FLOW)/final.odb
+	flow/scripts/gds.sh
+
+# Sign-off of the built block: the command and our own checks, outside CI
+signoff: gds
+	bash scripts/signoff.sh
+
 # Checks on the placed design that CI stops on
 check-place: $(FLOW)/5_place.odb
 	MODE=func $(RUN) $(LOGS)/check_place_func.log flow/scripts/check_place.tcl
@@ -104,3 +138,5 @@ $(FLOW)/trial%.csv: $(TRIAL_INPUTS)
 
 clean:
 	rm -rf $(FLOW)
+
+-include flow/views.mk

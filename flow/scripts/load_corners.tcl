@@ -1,0 +1,30 @@
+# Loading with the slow and fast corners in one session, for the stages
+# from the clock tree on that repair setup and hold
+
+source flow/scripts/load.tcl
+source flow/settings_route.tcl
+
+# As read_libs, with every file read for one timing corner
+proc read_libs_corner {corner} {
+  rename ::read_liberty ::read_liberty_plain
+  proc ::read_liberty {args} "::read_liberty_plain -corner $corner {*}\$args"
+  set code [catch {read_libs $corner} result]
+  rename ::read_liberty {}
+  rename ::read_liberty_plain ::read_liberty
+  return -code $code $result
+}
+
+# Corner names are those of the kit's Liberty files
+proc load_stage_corners {odb {corners {SS FF}}} {
+  global dont_use platform_dir
+  read_db $odb
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_libs_corner $corner
+  }
+  read_sdc constraints/heron_gru_func.sdc
+  set_dont_use $dont_use
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}

@@ -1,0 +1,21 @@
+# Heron-GRU settings from the clock tree on. They live apart from
+# flow/settings.tcl so that a change here does not redo placement.
+
+# Clock tree
+set cts_root_buf BUFx12f_ASAP7_75t_L
+set cts_bufs {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_wire_layer M5
+# The SRAM clock pins are hung on the tree this far ahead of the registers'
+# mean arrival at the fast corner
+set sram_clock_lead 35.0
+set sram_clock_buf BUFx4_ASAP7_75t_L
+set hold_margin 5.0
+set setup_margin 0.0
+
+# Filler cells, largest first
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Routing
+set min_clock_layer M4
+set route_adjustment 0.25
+set route_end_iteration 64
