@@ -41,4 +41,23 @@ expect_failure bench_long "Verilator build failed" env VERILATOR=/nonexistent/ve
 # scan shift on a netlist with one SI tied low
 expect_failure scan_shift "trace FAIL, shift FAIL" bash tests/scan/cut_chain.sh
 
+# layout report on the placed block with its cells swapped to SLVT, and on no database
+bad=build/layout_bad
+rm -rf "$bad"
+mkdir -p "$bad"
+cat > "$bad/swap.tcl" <<'EOF'
+read_db build/flow/5_place.odb
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} continue
+  set master [[ord::get_db] findMaster $twin]
+  if {$master ne "NULL"} { $inst swapMaster $master }
+}
+write_db build/layout_bad/slvt.odb
+EOF
+openroad -no_init -no_splash -exit -threads 4 "$bad/swap.tcl" > "$bad/swap.log" 2>&1
+expect_failure layout_slvt "FAIL: SLVT share" env LAYOUT_ODB=$bad/slvt.odb LAYOUT_REPORTS=$bad/slvt NUM_CORES=4 \
+  flow/scripts/run_stage.sh $bad/slvt.log flow/scripts/report_layout.tcl
+expect_failure layout_missing "FAIL: no database" env LAYOUT_ODB=$bad/missing.odb LAYOUT_REPORTS=$bad/missing NUM_CORES=4 \
+  flow/scripts/run_stage.sh $bad/missing.log flow/scripts/report_layout.tcl
+
 exit $status
