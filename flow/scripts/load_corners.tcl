@@ -19,6 +19,10 @@ proc load_stage_corners {odb {corners {SS FF}}} {
   global dont_use platform_dir
   read_db $odb
   define_corners {*}$corners
+
+  # The kit's fast XOR, XNOR and half-adder tables have arcs that the slow
+  # ones lack. The timer keeps the first corner's arcs and drops these.
+  suppress_message STA 1111
   foreach corner $corners {
     read_libs_corner $corner
   }
