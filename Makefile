@@ -24,7 +24,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn scan place check-place cts route final gds signoff bench synth-trials clean FORCE
+.PHONY: all synth floorplan pdn scan place check-place cts route eco final gds signoff bench synth-trials clean FORCE
 all: place
 
 # Stamps hold a hash of each stage's inputs and change only with it
@@ -49,8 +49,10 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl
 $(STAMPS)/drt: $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $(STAMPS)/grt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
-$(STAMPS)/final: $(STAMPS)/drt FORCE
-	@$(STAMP) $@ $(STAMPS)/drt $(ROUTE_COMMON) flow/scripts/finish.tcl
+$(STAMPS)/eco: $(STAMPS)/drt FORCE
+	@$(STAMP) $@ $(STAMPS)/drt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco.tcl
+$(STAMPS)/final: $(STAMPS)/eco FORCE
+	@$(STAMP) $@ $(STAMPS)/eco $(ROUTE_COMMON) flow/scripts/finish.tcl
 $(STAMPS)/gds: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $(STAMPS)/final flow/scripts/gds.sh
 
@@ -97,8 +99,12 @@ $(FLOW)/7_1_grt.odb: $(STAMPS)/grt $(FLOW)/6_cts.odb
 $(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb
 	$(RUN) $(LOGS)/7_2_detailed_route.log flow/scripts/detailed_route.tcl
 
+eco: $(FLOW)/7_2_eco.odb
+$(FLOW)/7_2_eco.odb: $(STAMPS)/eco $(FLOW)/7_route.odb
+	$(RUN) $(LOGS)/7_3_eco.log flow/scripts/eco.tcl
+
 final: $(FLOW)/final.odb
-$(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_route.odb
+$(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_2_eco.odb
 	$(RUN) $(LOGS)/8_finish.log flow/scripts/finish.tcl
 
 gds: $(FLOW)/final.gds

@@ -1,0 +1,66 @@
+# Timing ECO on the routed database: setup and hold repaired on extracted
+# parasitics at SS and FF, then the changed nets routed again
+
+source flow/scripts/load_corners.tcl
+set ::clock_tree_built 1
+load_stage_corners $flow_dir/7_route.odb
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports/eco
+file mkdir $reports
+
+# Parasitics
+proc extract {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+extract $reports/before.spef
+
+proc report_stage {name} {
+  global reports
+  set line [format "%s,%.1f,%.1f,%.1f,%.1f" $name \
+    [worst_slack -corner SS -max] [total_negative_slack -corner SS -max] \
+    [worst_slack -corner FF -min] [worst_slack -corner SS -min]]
+  puts "stage,wns_ss_ps,tns_ss_ps,hold_ff_ps,hold_ss_ps"
+  puts $line
+  return $line
+}
+set before [report_stage routed]
+
+# Repair, with the hold fixes placed by the detailed placer and every net
+# whose pins moved or changed routed again
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+global_connect
+
+extract $reports/after.spef
+set after [report_stage eco]
+set out [open $reports/metrics.csv w]
+puts $out "stage,wns_ss_ps,tns_ss_ps,hold_ff_ps,hold_ss_ps"
+puts $out $before
+puts $out $after
+close $out
+foreach corner {SS FF} {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -digits 1 > $reports/setup_$corner.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -digits 1 > $reports/hold_$corner.txt
+}
+
+save_stage $flow_dir/7_2_eco.odb
