@@ -60,4 +60,9 @@ expect_failure layout_slvt "FAIL: SLVT share" env LAYOUT_ODB=$bad/slvt.odb LAYOU
 expect_failure layout_missing "FAIL: no database" env LAYOUT_ODB=$bad/missing.odb LAYOUT_REPORTS=$bad/missing NUM_CORES=4 \
   flow/scripts/run_stage.sh $bad/missing.log flow/scripts/report_layout.tcl
 
+# power ratios with the idle window on full-load activity, and without a netlist
+expect_failure power_swapped "idle ratio 100.0 % of full load, limit 15 %: FAIL" bash tests/power/swapped_windows.sh
+expect_failure power_missing "FAIL power_ratio: no netlist" env POWER_NETLIST=build/power/missing.v POWER_WORK=build/power/missing \
+  bash scripts/power_ratio.sh
+
 exit $status
