@@ -112,7 +112,7 @@ $(FLOW)/final.gds: $(STAMPS)/gds $(FLOW)/final.odb
 	flow/scripts/gds.sh
 
 # Sign-off of the built block: the command and our own checks, outside CI
-signoff: gds
+signoff: gds views
 	bash scripts/signoff.sh
 
 # Checks on the placed design that CI stops on

@@ -212,13 +212,25 @@ lane accumulate                           products registered, five-product sum 
 read buses into the collector             short and straight from the pin edges that face it
 clock-gate enables                        registered next to the gate
 SRAM inputs                               50 ps hold at every corner: SRAM clock pins about
-                                          60 ps ahead of the flops that drive them
+                                          35 ps ahead of the flops that drive them at FF,
+                                          which is 30 to 90 ps at SS
 ========================================= =====================================================
 
-The SRAM clock plan trades 60 ps of the input paths (address and write data
+The lead is set at FF, where the SRAMs' fixed 50 ps of hold binds and the
+flops' clock-to-output is shortest. The wire from the tree to an SRAM does not
+speed up with the cells, so the same tap gives a larger lead at SS. The SRAM
+clock plan trades 60 ps of the input paths (address and write data
 from a flop, about 940 - 60 - 50 setup = 830 ps) for 60 ps more on the read
 path (about 1,000 - 240 + 60 = 820 ps to the word-select register) and avoids
 most of the hold buffers that the 2,128 SRAM inputs would otherwise need.
+The clock tree is built on the registers and clock gates alone. The SRAMs'
+clock pins are taken off the net first and then hung, each behind a buffer of
+its own, on the ungated part of the tree at the tap whose measured arrival
+comes closest to the target (flow/scripts/cts.tcl). The port budgets count
+from the mean clock arrival, so the constraints are read again once the tree
+is built and before timing repair. The run table in runs/ gives the measured
+insertion, the SRAM leads and the hold buffers of each run.
+
 SLVT cells are kept to at most 32 % of all cells, by mapping with LVT and RVT
 and leaving SLVT to repair.
 
