@@ -33,12 +33,29 @@ proc report_stage {name} {
 }
 set before [report_stage routed]
 
+# Cells as routed, to find what the repair changes
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+set routed_cells [cell_states]
+
 # Repair, with the hold fixes placed by the detailed placer and every net
 # whose pins moved or changed routed again
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-remove_fillers
 global_route -start_incremental
+
+# The SRAM clock buffers drive a longer wire than the tree's estimate gave
+# them, so each gets the tree's largest buffer
+foreach inst [$block getInsts] {
+  if {[string match sram_clkbuf_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $cts_root_buf]
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -46,6 +63,24 @@ set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+
+# Wires of every net on a cell that was added, moved or resized
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $state} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: $changed cells added, moved or resized, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
