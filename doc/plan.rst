@@ -246,6 +246,17 @@ place-01). The plan's first estimate (7,700 um2, 289 x 193 um) was too
 small. The flow computes the
 outline from the synthesized area, and the outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 196ac93, the last commit that changed ``rtl/``.
+From here on an RTL change needs a reason from a report, a review finding or a
+failing test. At freeze the synthesized standard-cell area is 12,007 um2
+(96,620 cells at ``COLUMNS`` 8, clock gates included, before scan), so 54 %
+utilization at 1.5 : 1 gives a core of 309.04 x 206.01 um and, with the
+margins of 3.24 um and 2.16 um, a die of 315.52 x 210.33 um. That outline is
+the one to fix as the die-area limit.
+
 ::
 
             north: wt_ (centre)

@@ -82,8 +82,7 @@ dict for {name net} $nets {
 }
 puts "ECO: $changed cells added, moved or resized, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 global_connect
 
 extract $reports/after.spef
