@@ -24,7 +24,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn scan place check-place cts route eco final gds signoff bench synth-trials clean FORCE
+.PHONY: all synth floorplan pdn scan place check-place cts route eco final gds report-final signoff bench synth-trials clean FORCE
 all: place
 
 # Stamps hold a hash of each stage's inputs and change only with it
@@ -110,6 +110,9 @@ $(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_2_eco.odb
 gds: $(FLOW)/final.gds
 $(FLOW)/final.gds: $(STAMPS)/gds $(FLOW)/final.odb
 	flow/scripts/gds.sh
+
+report-final: $(FLOW)/final.odb
+	$(RUN) $(LOGS)/8_report_final.log flow/scripts/report_final.tcl
 
 # Sign-off of the built block: the command and our own checks, outside CI
 signoff: gds views

@@ -49,8 +49,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -start_incremental
 
-# The SRAM clock buffers drive a longer wire than the tree's estimate gave
-# them, so each gets the tree's largest buffer
+# The SRAM clock buffers each drive an SRAM clock pin of 25 fF, so each
+# gets the tree's largest buffer
 foreach inst [$block getInsts] {
   if {[string match sram_clkbuf_* [$inst getName]]} {
     $inst swapMaster [[ord::get_db] findMaster $cts_root_buf]
