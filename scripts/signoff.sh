@@ -24,8 +24,11 @@ step() {
   fi
 }
 
-# The command: every group, both modes and all corners
-step signoff signoff run signoff/heron_gru.toml -j "${NUM_CORES:-8}"
+# The command: every group, both modes and all corners. With no
+# runs/signoff.csv yet, this run writes it, to be committed.
+record=()
+[ -f runs/signoff.csv ] || record=(--record)
+step signoff signoff run signoff/heron_gru.toml -j "${NUM_CORES:-8}" "${record[@]}" ${SIGNOFF_ARGS:-}
 grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1 | tee -a "$summary"
 
 # Own checks
