@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 source flow/settings_route.tcl
-read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_2_eco.odb"}]
+read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_route.odb"}]
 
 filler_placement $filler_masters
 global_connect
