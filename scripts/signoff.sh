@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# The sign-off command on the built block, then our own checks of what it
-# does not measure. Every step runs; the summary lists each result.
+# The sign-off command on the built block and, beside it, our own checks of
+# what it does not measure. Every step runs; the summary lists each result.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff
 mkdir -p "$out"
 summary=$out/own_checks.txt
 : > "$summary"
-failed=0
+jobs=${NUM_CORES:-8}
 
 step() {
   local name=$1
@@ -16,11 +16,9 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "$log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$summary"
+    echo "PASS $name ($((SECONDS - start)) s)" >> "$summary"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), see $log" | tee -a "$summary"
-    tail -n 15 "$log" | sed 's/^/   | /'
+    echo "FAIL $name ($((SECONDS - start)) s), see $log" >> "$summary"
   fi
 }
 
@@ -28,14 +26,16 @@ step() {
 # runs/signoff.csv yet, this run writes it, to be committed.
 record=()
 [ -f runs/signoff.csv ] || record=(--record)
-step signoff signoff run signoff/heron_gru.toml -j "${NUM_CORES:-8}" "${record[@]}" ${SIGNOFF_ARGS:-}
-grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1 | tee -a "$summary"
+step signoff signoff run signoff/heron_gru.toml -j "$jobs" "${record[@]}" ${SIGNOFF_ARGS:-} &
+command_pid=$!
 
-# Own checks
+# Own checks, one after another beside the command
 step scan_shift bash scripts/scan_shift.sh
 step fourstate bash scripts/fourstate_reset.sh
-step layout env NUM_CORES="${NUM_CORES:-8}" flow/scripts/run_stage.sh "$out/report_layout.log" flow/scripts/report_layout.tcl
-step power bash scripts/power_ratio.sh
+step layout env NUM_CORES=4 flow/scripts/run_stage.sh "$out/report_layout.log" flow/scripts/report_layout.tcl
+step power env POWER_JOBS=4 bash scripts/power_ratio.sh
 
-echo "own checks: $failed failed, see $summary"
-[ "$failed" -eq 0 ]
+wait "$command_pid"
+grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1 >> "$summary"
+cat "$summary"
+! grep -q '^FAIL' "$summary"
