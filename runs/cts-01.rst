@@ -37,7 +37,9 @@ run's own spread was not measured.
 The constraints were then read again with the tree built. The first repair
 of this stage freed ``scan_en`` for both setup and hold, and setup repair
 then worked on the 14,000 SE pins against the port's 500 ps budget at 1 GHz
-(WNS -1,678 ps on the first try). ``scan_en`` is a constant in both modes, so
+(WNS -1,678 ps on the first try, run cts-00, which was stopped). That try
+and the first tap choices ran on a stale build folder that still held
+place-02's database, and are kept only as the cause of this change. ``scan_en`` is a constant in both modes, so
 its case analysis now stays for setup repair, and it is freed for hold repair
 alone with a false path on its own setup, so that the chains' shift paths
 still get hold buffers.

@@ -3,3 +3,5 @@ synth-01,2026-12-22,e8e79ea+,synth,-,-,-,-,-,11680.9,95374
 place-01,2026-12-22,e8e79ea+,place,-242.9,-226078.6,-8.5,0,-,13363.5,101192
 place-02,2026-12-22,03e97d8+,place,-81.4,-1727.2,-8.5,0,-,13275.3,95957
 place-03,2026-12-22,196ac93,place,-9.3,-49.4,-8.3,0,-,13274.3,96349
+cts-00,2026-12-23,28ea081+,clock tree (stopped in repair),-1678.6,-10039136.0,-,-,-,-,-
+cts-01,2026-12-23,5c2828f,global route,-74.9,-2231.3,-17.2,0,-,-,-
