@@ -168,6 +168,31 @@ These checks are made in every run:
        ``halo_out_`` beat must be known and match. ``scripts/check_scripts.sh``
        repeats it with a 1-cycle reset, which must fail.
      - R1, R6
+   * - ``scripts/scan_shift.sh``
+     - none
+     - On the final netlist (``build/flow/final.v``) in Verilator, with cell
+       models built from the kit's Liberty (``scripts/cell_models.sh``). Each
+       chain is first traced in the netlist from ``scan_in`` to ``scan_out``
+       through SI, QN and any buffers and compared with the stitcher's record
+       (length, first and last flop). Every scan flop must be on exactly one
+       chain, every SE pin on ``scan_en``, and no chain may end on a reset
+       synchronizer stage. A pseudo-random sequence is then shifted through
+       all 8 chains for twice the longest chain plus 64 cycles, and every
+       ``scan_out`` bit is checked with the chain's polarity (the parity of
+       its flops and inverters). ``scripts/check_scripts.sh`` cuts one SI,
+       which must fail.
+     - R9
+   * - ``scripts/power_ratio.sh``
+     - workload
+     - Standard-cell power at TT of the final netlist, from the activity of
+       four spans of 1,200 cycles inside each of the bench's full, partial
+       and idle windows (``FIGURE full_start_ns`` and the others), read from
+       VCD by OpenSTA with extracted parasitics. Idle must be at most 15 % and
+       partial load at most 45 % of full load. SRAM power is left out, and
+       the activity rests on the abstract SRAM model, so the figures are
+       estimates. ``scripts/check_scripts.sh`` swaps the idle window for a
+       full-load one, which must fail.
+     - R8
 
 Every case has random nonzero pad weights in encoder block 10 (R6), and every
 run offers the next pass's halos as early as it can (R4). The first eight runs
@@ -201,6 +226,14 @@ Known weaknesses
   four-state runs therefore cannot show a gate that stays closed in reset
   (R1). A clock gate wrapper without its reset term passes them, and only
   the gate-level runs from random starts can catch it.
+- The scan shift check compares only each chain's length and end flops with
+  the stitcher's record, not the order in between. Verilator simulates two
+  states, so an unknown on a scan path cannot show, and capture is not
+  tested.
+- The power windows are sampled, not traced whole (a whole full-load window
+  would be about 8 GB of VCD). The full-load spans fall inside the two
+  passes and miss the encoder and halo stalls, so full-load power may read
+  slightly high and the ratios slightly low.
 - Outside their beats ``hid_data`` and ``halo_out_data`` are unknown in the
   four-state runs, which the interface allows, so they are checked on beats
   only.
