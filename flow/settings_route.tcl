@@ -6,9 +6,11 @@ set cts_root_buf BUFx12f_ASAP7_75t_L
 set cts_bufs {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_wire_layer M5
 # The SRAM clock pins are hung on the tree this far ahead of the registers'
-# mean arrival at the fast corner
+# mean arrival at the fast corner, each behind a BUFx12f: a BUFx4 drove the
+# 25 fF clock pin in 69 ps and left the SRAM clock 100 ps late at global
+# route (runs/cts-01.rst)
 set sram_clock_lead 35.0
-set sram_clock_buf BUFx4_ASAP7_75t_L
+set sram_clock_buf BUFx12f_ASAP7_75t_L
 set hold_margin 5.0
 set setup_margin 0.0
 
