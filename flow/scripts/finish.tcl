@@ -4,7 +4,15 @@ source flow/scripts/load.tcl
 source flow/settings_route.tcl
 read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_route.odb"}]
 
-filler_placement $filler_masters
+# The placer fills a gap only with a filler of its neighbours' threshold
+# voltage (DPL-0050), so each filler master is taken in every flavour in use
+set fillers {}
+foreach master $filler_masters {
+  foreach vt $vt_flavours {
+    lappend fillers [regsub {_[A-Z]+$} $master _$vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
