@@ -98,8 +98,11 @@ Findings of the first review
      - The SRAM clock pins are planned about 60 ps ahead of their driving
        flops, hold buffers get a budget line, and cells are counted again
        after hold repair.
-     - the first run through clock tree and hold repair (planned) reports
-       hold buffers on SRAM input nets and the cell count
+     - run route-01: with the SRAM clock pins 31 to 70 ps ahead at FF, hold
+       repair added 5,234 buffers at the clock tree and 1,211 at global route
+       (about 6.7 % of the placed cells); in cts-01 most of them were on
+       shift paths between clock-gate branches. The count on SRAM input
+       nets alone was not taken
    * - R8
      - The edge capture registers cannot take a registered enable, because
        ``wt_valid`` arrives 650 ps into the cycle.
@@ -123,8 +126,9 @@ Findings of the first review
        in.
      - minor
      - West and east pins on M6, with a few um between die and core.
-     - the floorplan check in CI holds pin layers and sides; pin access at
-       global route (planned)
+     - the floorplan check in CI holds pin layers and sides; run route-01
+       reached every pin at global route with no overflow, and the sign-off
+       routing check judges the detailed route
 
 A reading note without a fault: the plan first said that every window comes
 from a single SRAM. A channel's rows can straddle two hidden SRAMs and edge

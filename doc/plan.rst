@@ -213,7 +213,7 @@ read buses into the collector             short and straight from the pin edges 
 clock-gate enables                        registered next to the gate
 SRAM inputs                               50 ps hold at every corner: SRAM clock pins about
                                           35 ps ahead of the flops that drive them at FF,
-                                          which is 30 to 90 ps at SS
+                                          which is 60 to 120 ps at SS (run route-01)
 ========================================= =====================================================
 
 The lead is set at FF, where the SRAMs' fixed 50 ps of hold binds and the
@@ -224,12 +224,16 @@ from a flop, about 940 - 60 - 50 setup = 830 ps) for 60 ps more on the read
 path (about 1,000 - 240 + 60 = 820 ps to the word-select register) and avoids
 most of the hold buffers that the 2,128 SRAM inputs would otherwise need.
 The clock tree is built on the registers and clock gates alone. The SRAMs'
-clock pins are taken off the net first and then hung, each behind a buffer of
+clock pins are taken off the net first and then hung, each behind a BUFx12f of
 its own, on the ungated part of the tree at the tap whose measured arrival
 comes closest to the target (flow/scripts/cts.tcl). The port budgets count
 from the mean clock arrival, so the constraints are read again once the tree
 is built and before timing repair. The run table in runs/ gives the measured
-insertion, the SRAM leads and the hold buffers of each run.
+insertion, the SRAM leads and the hold buffers of each run. A BUFx4 in front
+of the SRAM's 25 fF clock pin left the SRAM clock about 100 ps later after
+global route than the tree stage had measured, and the reads of one SRAM
+74.9 ps short (run cts-01); behind a BUFx12f the global-route WNS was
+-0.6 ps (run route-01).
 
 SLVT cells are kept to at most 32 % of all cells, by mapping with LVT and RVT
 and leaving SLVT to repair.
