@@ -58,6 +58,40 @@ foreach inst [$block getInsts] {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Every signal port gets a buffer of its own next to its pin, so that the
+# block's pin loads and drives do not depend on its logic. Placement
+# buffers no port, and repair left seven without one (route-01).
+proc buffered_port {bterm} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { return 0 }
+  return [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+}
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "clk" || [buffered_port $bterm]} continue
+  set name [$bterm getName]
+  set inst [odb::dbInst_create $block $port_buffer port_buffer_$port_buffers]
+  set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  puts "port buffer on $name"
+  incr port_buffers
+}
+puts "ECO: $port_buffers port buffers"
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
