@@ -32,8 +32,8 @@ Findings of the first review
      - The gate wrapper holds its gate open while its local reset is asserted.
        Enable registers run on the free clock and reset to 1. ``wt_credit`` is
        driven by a flop on the free clock.
-     - gatesim from three random starts and from all ones (planned with the
-       netlist runs); the four-state Icarus run at the minimum reset length
+     - gatesim from three random starts and from all ones, passed on the
+       synthesized and the final netlist in run route-01; the four-state Icarus run at the minimum reset length
        (``scripts/fourstate_reset.sh``), which cannot see a gate that stays
        closed in reset because Icarus takes a gated clock going from 0 to X as
        a rising edge; bench run ``workload`` counts credits at partial load
@@ -118,8 +118,10 @@ Findings of the first review
      - minor
      - Synthesis maps flops to DFFHQN, with DFFHQx4 on the don't-use list,
        and the swap keeps the QN polarity.
-     - flop masters counted after synthesis (runs/); the equivalence and RTL
-       checks and the scan shift simulation (planned)
+     - flop masters counted after synthesis (runs/); in run route-01 the
+       equivalence check and the scan shift simulation through all 8 chains
+       passed, and the proof against the RTL left 3,175 registers open
+       (signoff/pending)
    * - R10
      - West and east pins could not be reached. With the outer SRAM columns
        flush at the core edge, M1 to M4 are blocked, so pins on M4 have no way

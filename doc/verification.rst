@@ -180,7 +180,8 @@ These checks are made in every run:
        all 8 chains for twice the longest chain plus 64 cycles, and every
        ``scan_out`` bit is checked with the chain's polarity (the parity of
        its flops and inverters). ``scripts/check_scripts.sh`` cuts one SI,
-       which must fail.
+       which must fail. In run route-01 all 8 chains passed on the final
+       netlist.
      - R9
    * - ``scripts/power_ratio.sh``
      - workload
@@ -191,7 +192,8 @@ These checks are made in every run:
        partial load at most 45 % of full load. SRAM power is left out, and
        the activity rests on the abstract SRAM model, so the figures are
        estimates. ``scripts/check_scripts.sh`` swaps the idle window for a
-       full-load one, which must fail.
+       full-load one, which must fail. In run route-01 idle read 21.9 % and
+       partial load 51.1 %, both over their limits.
      - R8
 
 Every case has random nonzero pad weights in encoder block 10 (R6), and every
