@@ -257,13 +257,13 @@ stall, and the source sees only the credits.
 
 Cycles per iteration at full weight rate (array cycles alone):
 
-=========== ======================== ====================== =================
-COLUMNS     encoder per row          ZR + Q per row and pass per tile (32 x 24)
-=========== ======================== ====================== =================
-6           1,056                    36,864                 1,794,816
-7           880                      30,720                 1,495,680
-8 to 10     704                      24,576                 1,196,544
-=========== ======================== ====================== =================
+=========== ======================== ========================= ==================
+COLUMNS     encoder per row          ZR + Q per row and pass   per tile (32 x 24)
+=========== ======================== ========================= ==================
+6           1,056                    36,864                    1,794,816
+7           880                      30,720                    1,495,680
+8 to 10     704                      24,576                    1,196,544
+=========== ======================== ========================= ==================
 
 Credit protocol
 ---------------
