@@ -132,7 +132,14 @@ Figures of the run (``report.json``)::
     clock_latency_ns 0.438, port_skew_ns 0.0834, clock_slew_ps 212
 
 The pending list was then rewritten to these items, with our own power
-ratios, and the command run again on the same database (below).
+ratios, and the command run again on the same database at commit 4fd6b24
+(52 minutes)::
+
+    SIGNOFF OPEN heron_gru (not signed off): 24 passed; open: rtl, routing, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every failing item stands in ``signoff/pending``, and the record check
+matched all 21 figures of ``runs/signoff.csv``.
 
 Own checks
 ----------
