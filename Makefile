@@ -24,7 +24,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn scan place check-place cts route eco final gds report-final signoff bench synth-trials clean FORCE
+.PHONY: all synth floorplan pdn scan place check-place cts route eco final gds report-clock report-final signoff bench synth-trials clean FORCE
 all: place
 
 # Stamps hold a hash of each stage's inputs and change only with it
@@ -44,13 +44,13 @@ $(STAMPS)/report_place: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place $(COMMON) flow/scripts/report_place.tcl
 ROUTE_COMMON := $(COMMON) flow/settings_route.tcl flow/scripts/load_corners.tcl
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@$(STAMP) $@ $(STAMPS)/place NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/cts.tcl constraints/heron_gru_func.sdc
+	@$(STAMP) $@ $(STAMPS)/place NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/cts.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
-	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl
+	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl flow/scripts/released.tcl
 $(STAMPS)/drt: $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $(STAMPS)/grt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
 $(STAMPS)/eco: $(STAMPS)/drt FORCE
-	@$(STAMP) $@ $(STAMPS)/drt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco.tcl
+	@$(STAMP) $@ $(STAMPS)/drt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco.tcl flow/scripts/released.tcl
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	@$(STAMP) $@ $(STAMPS)/eco $(ROUTE_COMMON) flow/scripts/finish.tcl
 $(STAMPS)/gds: $(STAMPS)/final FORCE
@@ -110,6 +110,15 @@ $(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_3_eco.odb
 gds: $(FLOW)/final.gds
 $(FLOW)/final.gds: $(STAMPS)/gds $(FLOW)/final.odb
 	flow/scripts/gds.sh
+
+# The clock tree of a stage (CLOCK_STAGE, default 6_cts), its branches and
+# its picture in build/flow/reports/clock
+CLOCK_STAGE ?= 6_cts
+report-clock:
+	@test -f $(FLOW)/$(CLOCK_STAGE).odb || { echo "no $(FLOW)/$(CLOCK_STAGE).odb"; exit 1; }
+	CLOCK_STAGE=$(CLOCK_STAGE) $(RUN) $(LOGS)/report_clock_$(CLOCK_STAGE).log flow/scripts/report_clock_tree.tcl
+	python3 scripts/clock_tree_png.py $(FLOW)/reports/clock/$(CLOCK_STAGE)_edges.csv \
+	  $$(cat $(FLOW)/reports/clock/$(CLOCK_STAGE)_die.txt) $(FLOW)/reports/clock/$(CLOCK_STAGE)_tree.png
 
 report-final: $(FLOW)/final.odb
 	$(RUN) $(LOGS)/8_report_final.log flow/scripts/report_final.tcl

@@ -295,13 +295,26 @@ Clock tree
 ~~~~~~~~~~
 
 The SRAMs' clock pins are taken off the clock net first, so that the tree
-builder gets only the registers and the 236 clock gates. It builds one
-H-tree over the gates, one over the 759 registers on the free clock and one
-below each gate. It then balances them with delay buffers to the latest
-gated branch. Every picosecond above the longest gated path is a delay
-buffer that runs on the free clock, idle or not, and every picosecond of
-skew between neighbouring registers of different branches is paid in hold
-buffers on the scan paths. The aims at the tree stage (placement
+builder gets only the registers and the 245 clock gates. It builds one
+H-tree over the gates, one over the 299 registers on the free clock and one
+below each gate. It then balances them with chains of BUFx12f delay
+buffers against its own estimate of the gated branches' insertion. With
+two levels of gates in the MAC array that estimate was about 140 ps too
+long: the registers behind a single gate came up to 200 ps after those of
+the MAC array (run cts-03). Every picosecond of skew between neighbouring
+registers of different branches is paid in hold buffers on the scan paths,
+and every picosecond above the longest gated path is a delay buffer that
+runs on the free clock, idle or not.
+
+The flow therefore reads the built tree branch by branch
+(``flow/scripts/clock_tree_map.tcl``). It shortens the builder's chains,
+taking out each delay buffer that drives only the next one, and then adds
+BUFx2 stages at the head of every branch that is early against the 99 %
+point of the register arrivals at SS, from the clock port down, as high in
+the tree as the branch allows: ahead of a buffer, or behind a clock gate,
+where the stages stop with the gate and end in a BUFx4 that drives the
+gate's loads. A BUFx2 stage drives one input, so it costs far less than a
+BUFx12f delay buffer, and a stage high in the tree serves many branches. The aims at the tree stage (placement
 parasitics, M5 wire RC) leave room for what routing added in run route-01:
 
 =============================== ============ ==============================================
@@ -319,15 +332,21 @@ clock-pin slew at TT            45 ps        the specification's 60 ps, less the
 SRAM clock lead at FF           35 ps        the SRAMs' 50 ps of hold, as above
 =============================== ============ ==============================================
 
-Once the tree is built, the SRAM clock pins are hung on the ungated part of
-the tree, and so are the port registers on the free clock that lie more than
-25 ps from the mean. Each SRAM pin, and each group of up to 12 port
+Once the tree is balanced, the SRAM clock pins are hung on the ungated part
+of the tree, never on a balancing stage, and so are the port registers on
+the free clock that lie more than 25 ps from the mean. Each SRAM pin, and each group of up to 12 port
 registers along an edge, gets a BUFx12f of its own, fed from the tap whose
 measured arrival plus the buffer and the wire comes closest to the target.
 The choice is repeated with the measured miss until every group is within
 5 ps, and where no tap is late enough, BUFx2 stages go ahead of the buffer
 (the east SRAMs of run route-01). Registers behind a gate are never moved,
-so the gating is unchanged. Run cts-02 gives the figures of each try.
+so the gating is unchanged. A last balancing round follows the retaps.
+Runs cts-02 and cts-03 give the figures of each try. In cts-03 the register
+spread at SS fell from 207 to 62 ps (33 ps between the 1 % and 99 %
+points), the port registers came within 11 ps of the mean at SS and FF, and
+hold repair at the tree stage needed 707 buffers instead of route-02's
+7,138. The mean insertion at SS is 541 ps, above the aim of about 300 ps:
+the MAC array's two levels of gates set it.
 
 SLVT cells are kept to at most 32 % of all cells, by mapping with LVT and RVT
 and leaving SLVT to repair.

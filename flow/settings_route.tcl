@@ -9,6 +9,17 @@ set cts_wire_layer M5
 # mean arrival at the fast corner, each behind a BUFx12f: a BUFx4 drove the
 # 25 fF clock pin in 69 ps and left the SRAM clock 100 ps late at global
 # route (runs/cts-01.rst)
+# Balancing of the built tree (flow/scripts/clock_tree_map.tcl): early
+# branches get stages of clock_balance_delay_cell up to the given percentile
+# of the register arrivals at SS, in rounds, wherever they are at least
+# clock_balance_threshold ps early; a chain behind a clock gate ends in
+# clock_balance_drive_cell, which drives the gate's loads
+set clock_balance_pct 99
+set clock_balance_threshold 12.0
+set clock_balance_stage_ps 22.0
+set clock_balance_rounds 4
+set clock_balance_delay_cell BUFx2_ASAP7_75t_L
+set clock_balance_drive_cell BUFx4_ASAP7_75t_L
 set sram_clock_lead 35.0
 set sram_clock_buf BUFx12f_ASAP7_75t_L
 set retap_delay_buf BUFx2_ASAP7_75t_L

@@ -49,6 +49,36 @@ clock_tree_synthesis -root_buf $cts_root_buf -buf_list $cts_bufs \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+save_stage $flow_dir/6_0_tree.odb
+
+# The builder's tree, branch by branch (one row for each clock gate)
+source flow/scripts/clock_tree_map.tcl
+clock_tree_map::build clk
+set arrivals [clock_tree_map::arrivals]
+clock_tree_map::write_branches $reports/branches_built.csv {SS FF} $arrivals
+clock_tree_map::write_edges $reports/edges_built.csv SS
+clock_tree_map::report_spread "built tree" $arrivals {SS FF}
+
+# The builder balanced the gated branches against an estimate that left
+# the registers behind single gates 140 ps after those behind two
+# (runs/route-02.rst, runs/cts-03.rst). Its delay chains are shortened
+# and the early branches get delay stages up to the late ones.
+puts "builder delay buffers taken out: [clock_tree_map::remove_builder_delays]"
+estimate_parasitics -placement
+clock_tree_map::build clk
+clock_tree_map::report_spread "without the builder's delay chains" [clock_tree_map::arrivals] {SS FF}
+set balance_target [clock_tree_map::target_at SS $clock_balance_pct]
+puts [format "clock balance target: %.1f ps at SS, the %s %% point" $balance_target $clock_balance_pct]
+set stages [clock_tree_map::balance SS $balance_target $clock_balance_threshold \
+  $clock_balance_stage_ps $clock_balance_rounds $clock_balance_delay_cell $clock_balance_drive_cell]
+puts "clock balance: $stages delay stages"
+detailed_placement
+estimate_parasitics -placement
+clock_tree_map::build clk
+set arrivals [clock_tree_map::arrivals]
+clock_tree_map::write_branches $reports/branches_balanced.csv {SS FF} $arrivals
+clock_tree_map::write_edges $reports/edges_balanced.csv SS
+clock_tree_map::report_spread "balanced tree" $arrivals {SS FF}
 
 # Arrival of the clock's rising edge at a pin and corner, in ps
 proc clock_arrival_at {pin_name {corner SS}} {
@@ -91,6 +121,9 @@ while {[llength $nets]} {
     set next [[$inst findITerm Y] getNet]
     if {$next eq "NULL"} continue
     lappend nets $next
+    # A balancing stage is a small buffer: a new load would slow the
+    # branches behind it, which are balanced already
+    if {[string match clock_balance_* [$inst getName]]} continue
     set points {}
     foreach load [$next getITerms] {
       if {![$load isInputSignal]} continue
@@ -340,6 +373,19 @@ if {[llength $groups]} {
 }
 global_connect
 
+# The retapped loads slow the taps' own branches a little: one more
+# balance towards the same target
+set stages [clock_tree_map::balance SS $balance_target $clock_balance_threshold \
+  $clock_balance_stage_ps 2 $clock_balance_delay_cell $clock_balance_drive_cell]
+puts "clock balance after the retaps: $stages delay stages"
+detailed_placement
+estimate_parasitics -placement
+clock_tree_map::build clk
+set arrivals [clock_tree_map::arrivals]
+clock_tree_map::write_branches $reports/branches_retapped.csv {SS FF} $arrivals
+clock_tree_map::write_edges $reports/edges_retapped.csv SS
+clock_tree_map::report_spread "retapped tree" $arrivals {SS FF}
+
 # Measured: each SRAM's clock arrival against the registers' mean
 estimate_parasitics -placement
 set out [open $reports/sram_clock.csv w]
@@ -389,7 +435,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # its own paths to the 14,000 SE pins get no setup check at this period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_ports -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database, on extracted parasitics at SS, TT and FF
 
 source flow/scripts/load_corners.tcl
+source flow/scripts/released.tcl
 set ::clock_tree_built 1
 set corners {SS TT FF}
 load_stage_corners $flow_dir/7_route.odb $corners
@@ -91,14 +92,14 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design
+released repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold is repaired with scan_en free, as at the clock tree, so that shift
 # paths are covered too
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_ports -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Changed cells. A cell that kept its place and master but lost or gained a

@@ -1,6 +1,7 @@
 # Global routing and the repair that uses its parasitics
 
 source flow/scripts/load_corners.tcl
+source flow/scripts/released.tcl
 set ::clock_tree_built 1
 load_stage_corners $flow_dir/6_cts.odb
 set_propagated_clock [all_clocks]
@@ -19,19 +20,19 @@ estimate_parasitics -global_routing
 # Repair. Slew and capacitance keep a 20 % margin because the estimate
 # misses the far loads' wire delay on long buffered trees: route-01's
 # 400-load memory-port nets routed at up to 0.42 ns against 0.32.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+released repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+released repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # As at the clock tree, scan_en is freed for the hold repair of the shift
 # paths, with no setup check on its own paths
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_ports -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -32,3 +32,20 @@ proc load_stage_corners {odb {corners {SS FF}}} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# Hold repair with the port buffers' don't-touch lifted. They are fixed
+# and don't-touch from placement on (flow/scripts/place.tcl), and with
+# don't-touch loads the repair stops at an input port whose hold it wants
+# to mend (RSZ-3009 at wt_data[13] in the tree stage). Their placement stays
+# FIRM, and don't-touch is set again afterwards.
+proc repair_hold_at_ports {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} { lappend held $inst }
+  }
+  foreach inst $held { $inst setDoNotTouch 0 }
+  set code [catch {repair_timing -hold {*}$args} result]
+  foreach inst $held { $inst setDoNotTouch 1 }
+  puts "hold repair with [llength $held] don't-touch cells released"
+  return -code $code $result
+}
