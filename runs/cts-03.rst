@@ -6,8 +6,7 @@ the tree builder left between the gated branches. This run reads the tree
 branch by branch, takes out what caused the skew and balances the branches
 with delay stages of the flow's own (``flow/scripts/clock_tree_map.tcl``,
 called from ``flow/scripts/cts.tcl``). It ran from an empty build folder on
-8 threads: synthesis to placement at e814ce7, the tree stage with the
-changes of this record. All figures are from the tree stage with placement
+8 threads: synthesis to placement at e814ce7, the tree stage at 4515451. All figures are from the tree stage with placement
 parasitics and M5 clock wire RC; the tree map's figures are the register
 arrivals, midway between early and late, of all 13,805 registers.
 
