@@ -348,6 +348,17 @@ hold repair at the tree stage needed 707 buffers instead of route-02's
 7,138. The mean insertion at SS is 541 ps, above the aim of about 300 ps:
 the MAC array's two levels of gates set it.
 
+Routed on the layers that the global router gives them, the long clock
+wires to the edges (the halo port, the SRAM ports' data gates) are slower
+than M5's wire RC, and the spread at FF grew from 46 to about 100 ps at
+global route (run route-03). The plan is to run the same balancing once
+more on the router's parasitics, each round legalized and routed
+incrementally, before any repair (``flow/scripts/clock_rebalance.tcl``),
+and to read the constraints again so that the port budgets count from the
+register nearest the mean on those parasitics. Route-03's second try did
+the balancing, but its repair then stopped, so the global route stage of
+the flow does not call it yet.
+
 SLVT cells are kept to at most 32 % of all cells, by mapping with LVT and RVT
 and leaving SLVT to repair.
 
