@@ -84,5 +84,8 @@ What follows
 - The mean insertion (616 ps at SS after rebalancing) costs OCV margin;
   the MAC array's two levels of gates set it.
 
+The tree's picture is cts-03's (``cts-03-clock.png``); try 1 did not
+change the tree, and no layout picture was made at global route.
+
 Not measured in this run: clock-pin slew at TT, detailed routing,
 extraction, sign-off and the power ratios on a routed netlist.
