@@ -46,7 +46,8 @@ ROUTE_COMMON := $(COMMON) flow/settings_route.tcl flow/scripts/load_corners.tcl
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/cts.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
-	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl flow/scripts/released.tcl
+	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl flow/scripts/released.tcl \
+	  flow/scripts/clock_rebalance.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/drt: $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $(STAMPS)/grt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
 $(STAMPS)/eco: $(STAMPS)/drt FORCE

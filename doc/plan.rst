@@ -351,13 +351,18 @@ the MAC array's two levels of gates set it.
 Routed on the layers that the global router gives them, the long clock
 wires to the edges (the halo port, the SRAM ports' data gates) are slower
 than M5's wire RC, and the spread at FF grew from 46 to about 100 ps at
-global route (run route-03). The plan is to run the same balancing once
-more on the router's parasitics, each round legalized and routed
-incrementally, before any repair (``flow/scripts/clock_rebalance.tcl``),
-and to read the constraints again so that the port budgets count from the
-register nearest the mean on those parasitics. Route-03's second try did
-the balancing, but its repair then stopped, so the global route stage of
-the flow does not call it yet.
+global route (run route-03). The global route stage therefore runs the same
+balancing once more on the router's parasitics, each round legalized and
+routed incrementally, before any repair (``flow/scripts/clock_rebalance.tcl``),
+and reads the constraints again so that the port budgets count from the
+register nearest the mean on those parasitics. In run route-04 this closed
+the spread between the 1 % and 99 % points at SS from 81 to 28 ps with 553
+stages; the full spread stays at 103 ps at SS and 74 ps at FF, set by a
+few early registers that no stage at a branch's head reaches (not yet
+traced to their leaves), and the mean insertion at SS rose to 616 ps. Hold repair at global route runs on the router's
+parasitics read back from SPEF over a placement estimate, so that new
+buffers are routed together after the repair rather than one at a time
+(4 minutes instead of about 45 in route-04).
 
 SLVT cells are kept to at most 32 % of all cells, by mapping with LVT and RVT
 and leaving SLVT to repair.

@@ -8,11 +8,14 @@
 # (flow/scripts/clock_tree_map.tcl) runs on the router's parasitics, and
 # each round inserts its stages, legalizes them and routes incrementally.
 #
-# Not yet called by flow/scripts/global_route.tcl. In run route-03 (try 2)
-# it ran right after the first global_route and estimate_parasitics
-# -global_routing; the stage then read the constraints again, estimated
-# again, and repair_design stopped with EST-0104 (inconsistent parasitics
-# state).
+# Called by flow/scripts/global_route.tcl right after the first
+# global_route. The new stages are made by odb calls while the parasitics
+# estimator watches the database, so each of their nets is marked stale.
+# estimate_parasitics -global_routing does not clear those marks, and the
+# next repair then stops with EST-0104 (inconsistent parasitics state), as
+# it did in run route-03 (try 2). A placement estimate clears them, so each
+# round estimates from placement first and then from the routes, which
+# replace the placement figures on every routed net.
 
 source flow/scripts/clock_tree_map.tcl
 
@@ -39,6 +42,7 @@ proc rebalance_routed {corner target_pct threshold stage_ps rounds delay_cell dr
     incr total $added
     detailed_placement
     global_route -end_incremental
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     clock_tree_map::build clk
     set arrivals [clock_tree_map::arrivals]
