@@ -329,7 +329,9 @@ tile's 768 pixels. The array alone needs 1,196,544 cycles per iteration at
 full weight rate (1,558 per pixel), so loading, unloading and stalls add
 1.2 %. The workload's own figure, measured between the starts of two
 iterations of a 32 x 4 tile, is also 1,577 cycles per pixel (run route-01,
-d8fa22d), against the specification's limit of 1,600.
+d8fa22d), against the specification's limit of 1,600. The same long run
+at commit 17e631d, whose RTL has the second level of clock gates
+(d9a1175), takes the same 1,211,018 cycles: the gating adds no cycle.
 
 Open items and known weaknesses
 -------------------------------
