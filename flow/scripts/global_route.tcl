@@ -40,7 +40,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+# No gate cloning: in run route-04 one of the 15 clones was a clock gate,
+# which makes a new clock net after the tree was balanced, and the SPEF
+# written for hold repair did not name that clone's nets in a way the
+# reader finds (16 STA-1648/1650 warnings), which fails the stage's check
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_gate_cloning
 released repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Hold repair on the router's parasitics, without a route after each
