@@ -51,7 +51,8 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 $(STAMPS)/drt: $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $(STAMPS)/grt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
 $(STAMPS)/eco: $(STAMPS)/drt FORCE
-	@$(STAMP) $@ $(STAMPS)/drt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco.tcl flow/scripts/released.tcl
+	@$(STAMP) $@ $(STAMPS)/drt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco.tcl flow/scripts/released.tcl \
+	  flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_report.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	@$(STAMP) $@ $(STAMPS)/eco $(ROUTE_COMMON) flow/scripts/finish.tcl
 $(STAMPS)/gds: $(STAMPS)/final FORCE
@@ -102,7 +103,9 @@ $(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb
 
 eco: $(FLOW)/7_3_eco.odb
 $(FLOW)/7_3_eco.odb: $(STAMPS)/eco $(FLOW)/7_route.odb
-	$(RUN) $(LOGS)/7_3_eco.log flow/scripts/eco.tcl
+	$(RUN) $(LOGS)/7_3_1_eco_repair.log flow/scripts/eco.tcl
+	$(RUN) $(LOGS)/7_3_2_eco_route.log flow/scripts/eco_route.tcl
+	$(RUN) $(LOGS)/7_3_3_eco_report.log flow/scripts/eco_report.tcl
 
 final: $(FLOW)/final.odb
 $(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_3_eco.odb

@@ -1,61 +1,21 @@
-# Timing ECO on the routed database, on extracted parasitics at SS, TT and FF
+# Timing ECO on the routed database, on extracted parasitics at SS, TT and
+# FF: the repair. The route runs in a session of its own
+# (flow/scripts/eco_route.tcl), because with the timer and the extraction
+# loaded beside a detailed route of this block the session needs about 50 GB
+# (run eco-01: the route alone took 42 GB in route-01, the timer about 8 more).
+# flow/scripts/eco_report.tcl measures the routed result.
 
 source flow/scripts/load_corners.tcl
 source flow/scripts/released.tcl
-set ::clock_tree_built 1
-set corners {SS TT FF}
-load_stage_corners $flow_dir/7_route.odb $corners
-set_propagated_clock [all_clocks]
+source flow/scripts/eco_common.tcl
+load_eco_corners $flow_dir/7_route.odb
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports/eco
 file mkdir $reports
 
-# Parasitics. The SDC is read again once they are in, because its port
-# budgets take their reference register from the clock arrivals at the time
-# it is read, and read before the SPEF it left hold at FF 12.7 ps
-# optimistic on the input ports. The SPEF is then read once more for the
-# SDC's loads.
 define_process_corner -ext_model_index 0 X
-proc read_parasitics {spef} {
-  global corners
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-proc extract {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_parasitics $spef
-  read_sdc constraints/heron_gru_func.sdc
-  set_propagated_clock [all_clocks]
-  read_parasitics $spef
-}
 extract $reports/before.spef
-
-# Slack per corner, in ps. Shift mode differs from the functional one in
-# scan_en, the clock period and the scan ports' -max budgets. Its hold
-# checks are taken with scan_en free rather than at 1, because an ICG whose
-# SE is held at 1 passes no edge in OpenSTA and would leave the gated
-# registers untimed, so the last column covers the hold checks of both modes.
-proc slack_rows {stage} {
-  global corners
-  unset_case_analysis [get_ports scan_en]
-  foreach corner $corners {
-    dict set shift_hold $corner [worst_slack -corner $corner -min]
-  }
-  set_case_analysis 0 [get_ports scan_en]
-  set rows {}
-  foreach corner $corners {
-    lappend rows [format "%s,%s,%.1f,%.1f,%.1f,%.1f,%.1f" $stage $corner \
-      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min] \
-      [dict get $shift_hold $corner]]
-  }
-  puts [join $rows \n]
-  return $rows
-}
 
 # The routed rows are written at once, so that a stopped run keeps them
 set metrics_header "stage,corner,setup_ps,setup_tns_ps,hold_ps,hold_tns_ps,hold_both_modes_ps"
@@ -141,11 +101,6 @@ foreach inst $locked {
 unset locked placed_cells
 
 # Nets to route again
-proc net_on {nets iterm} {
-  set net [$iterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-  return $nets
-}
 set nets {}
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] { set nets [net_on $nets $iterm] }
@@ -191,57 +146,10 @@ foreach inst $changed_cells {
 }
 set neighbour_nets [expr {[dict size $nets] - $route_count}]
 unset bins
-proc destroy_wires {nets} {
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
 destroy_wires $nets
 puts "ECO: [llength $changed_cells] cells added, resized or reconnected, $removed_cells removed,\
   [dict size $nets] nets to route again ($neighbour_nets beside changed cells)"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-
-# The ECO route runs on fewer threads than the stage allows, since the
-# router's memory grows with them and a full detailed route of this block
-# needed 42 GB on 8 threads
-set eco_route_threads 4
-set stage_threads [thread_count]
-set_thread_count [expr {min($eco_route_threads, $stage_threads)}]
-set route_args [list -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  # Nets at pins that still lack an access point are stripped and the
-  # route run once more
-  if {![string match *1231* $message]} { error $message }
-  set retry {}
-  foreach word [regexp -all -inline {\S+} $message] {
-    set iterm [$block findITerm [string trim $word "().,"]]
-    if {$iterm ne "NULL"} { set retry [net_on $retry $iterm] }
-  }
-  if {![dict size $retry]} { error $message }
-  puts "ECO: DRT-1231, [dict size $retry] nets stripped and routed again"
-  destroy_wires $retry
-  detailed_route {*}$route_args
-}
-set_thread_count $stage_threads
-global_connect
-
-# Slack and routing after
-extract $reports/after.spef
-set out [open $reports/metrics.csv a]
-puts $out [join [slack_rows eco] \n]
-close $out
-set violations 0
-if {[file exists $reports/drc.rpt]} {
-  set drc [open $reports/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-}
-puts "ECO: $violations routing violations left"
-foreach corner $corners {
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -digits 1 > $reports/setup_$corner.txt
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -digits 1 > $reports/hold_$corner.txt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
-
-save_stage $flow_dir/7_3_eco.odb
+write_guides $flow_dir/7_3_eco.guide
+save_stage $flow_dir/7_3_1_eco_repair.odb

@@ -1,0 +1,31 @@
+# Timing ECO, the detailed route of the repaired database in a session
+# without the timer, on the incremental global route's guides
+
+source flow/scripts/load.tcl
+source flow/settings_route.tcl
+source flow/scripts/eco_common.tcl
+read_db $flow_dir/7_3_1_eco_repair.odb
+read_guides $flow_dir/7_3_eco.guide
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports/eco
+file mkdir $reports
+
+set route_args [list -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  # Nets at pins that still lack an access point are stripped and the
+  # route run once more
+  if {![string match *1231* $message]} { error $message }
+  set retry {}
+  foreach word [regexp -all -inline {\S+} $message] {
+    set iterm [$block findITerm [string trim $word "().,"]]
+    if {$iterm ne "NULL"} { set retry [net_on $retry $iterm] }
+  }
+  if {![dict size $retry]} { error $message }
+  puts "ECO: DRT-1231, [dict size $retry] nets stripped and routed again"
+  destroy_wires $retry
+  detailed_route {*}$route_args
+}
+global_connect
+save_stage $flow_dir/7_3_2_eco_route.odb
