@@ -152,4 +152,9 @@ puts "ECO: [llength $changed_cells] cells added, resized or reconnected, $remove
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 write_guides $flow_dir/7_3_eco.guide
+
+# The route session reads how many nets it has to route
+set out [open $reports/nets_to_route.txt w]
+puts $out [dict size $nets]
+close $out
 save_stage $flow_dir/7_3_1_eco_repair.odb

@@ -12,20 +12,31 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports/eco
 file mkdir $reports
 
-set route_args [list -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  # Nets at pins that still lack an access point are stripped and the
-  # route run once more
-  if {![string match *1231* $message]} { error $message }
-  set retry {}
-  foreach word [regexp -all -inline {\S+} $message] {
-    set iterm [$block findITerm [string trim $word "().,"]]
-    if {$iterm ne "NULL"} { set retry [net_on $retry $iterm] }
+# With no net to route again, the repair changed nothing and the routed
+# database stands as it is: a detailed route of this block costs about as
+# much as the first one however small the change (run eco-01)
+set count_file $reports/nets_to_route.txt
+if {![file exists $count_file]} { error "no $count_file from the repair session" }
+set count [string trim [read [set in [open $count_file]]]][close $in]
+if {![string is integer -strict $count]} { error "unreadable count '$count' in $count_file" }
+if {$count == 0} {
+  puts "ECO: no net to route again, the repaired database is kept as routed"
+} else {
+  set route_args [list -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    # Nets at pins that still lack an access point are stripped and the
+    # route run once more
+    if {![string match *1231* $message]} { error $message }
+    set retry {}
+    foreach word [regexp -all -inline {\S+} $message] {
+      set iterm [$block findITerm [string trim $word "().,"]]
+      if {$iterm ne "NULL"} { set retry [net_on $retry $iterm] }
+    }
+    if {![dict size $retry]} { error $message }
+    puts "ECO: DRT-1231, [dict size $retry] nets stripped and routed again"
+    destroy_wires $retry
+    detailed_route {*}$route_args
   }
-  if {![dict size $retry]} { error $message }
-  puts "ECO: DRT-1231, [dict size $retry] nets stripped and routed again"
-  destroy_wires $retry
-  detailed_route {*}$route_args
+  global_connect
 }
-global_connect
 save_stage $flow_dir/7_3_2_eco_route.odb
