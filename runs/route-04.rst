@@ -36,11 +36,16 @@ The three starts:
    incremental runs and was dropped.
 3. The third start ran the script of 2cdab25 in a build folder of its own.
    The stage wrote its database, then failed its own log check: the hold
-   repair's SPEF did not give back the nets of one clock gate that setup
-   repair had cloned (16 STA-1648/1650 warnings). The stage now clones no
-   gates (b1252aa, not yet run). The database went on to detailed routing
-   as written; that clone's nets were timed without their SPEF
-   parasitics during hold repair only.
+   repair's SPEF did not give back the nets of one cloned clock gate,
+   ``clone_1_u_mac_array/lane_slice[3].weight_gate/gate``, whose name
+   follows the gate's hierarchical path (16 STA-1648/1650 warnings). The
+   clone is already in the tree stage's database: the tree stage's setup
+   repair made it. The database went on to detailed routing as written;
+   that clone's nets kept placement estimates during hold repair only.
+   A start of the stage with no gate cloning at global route (b1252aa)
+   ended with the same figures (setup +0.3 ps, hold at FF -4.8 ps) and the
+   same 16 warnings, which located the clone; the tree stage now clones
+   no gates either (not yet run).
 
 Third start, stage by stage::
 
@@ -49,7 +54,8 @@ Third start, stage by stage::
                              (the 99 % point)
     repair_design            453 slew and 4 capacitance misses, 974 buffers
     setup repair             2,508 endpoints, -89.5 ps -> +7.4 ps, 632 buffers,
-                             3,140 resized (3,022 of them VT swaps), 15 clones,
+                             3,140 resized (3,022 of them VT swaps), 15 clones
+                             of logic gates,
                              634 endpoints left inside the 50 ps margin
     hold repair (SPEF)       2,854 endpoints, -28.5 ps -> +5.0 ps with
                              3,243 buffers, in 4 minutes

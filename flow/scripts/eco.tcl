@@ -53,9 +53,8 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 released repair_design
-# No gate cloning, as at global route: a cloned clock gate is a clock net
-# that the tree never balanced, and the clone's nets did not come back
-# from SPEF in run route-04
+# No gate cloning, as at the clock tree and global route: a cloned clock
+# gate is a clock branch that the tree was never balanced for
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 
 # Hold is repaired with scan_en free, as at the clock tree, so that shift

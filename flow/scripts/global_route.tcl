@@ -40,10 +40,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-# No gate cloning: in run route-04 one of the 15 clones was a clock gate,
-# which makes a new clock net after the tree was balanced, and the SPEF
-# written for hold repair did not name that clone's nets in a way the
-# reader finds (16 STA-1648/1650 warnings), which fails the stage's check
+# No gate cloning, as at the clock tree stage, whose repair cloned a clock
+# gate in run route-04: a clone of a gate splits a branch that the tree was
+# balanced for
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_gate_cloning
 released repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
