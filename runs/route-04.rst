@@ -39,13 +39,15 @@ The three starts:
    repair's SPEF did not give back the nets of one cloned clock gate,
    ``clone_1_u_mac_array/lane_slice[3].weight_gate/gate``, whose name
    follows the gate's hierarchical path (16 STA-1648/1650 warnings). The
-   clone is already in the tree stage's database: the tree stage's setup
-   repair made it. The database went on to detailed routing as written;
-   that clone's nets kept placement estimates during hold repair only.
-   A start of the stage with no gate cloning at global route (b1252aa)
-   ended with the same figures (setup +0.3 ps, hold at FF -4.8 ps) and the
-   same 16 warnings, which located the clone; the tree stage now clones
-   no gates either (not yet run).
+   clone is made by the tree builder itself: it is in ``6_0_tree.odb``,
+   saved right after ``clock_tree_synthesis``. The database went on to
+   detailed routing as written; that clone's nets kept placement estimates
+   during hold repair only. Two starts with no gate cloning in the repairs
+   (b1252aa at global route, then 5869996 at the tree stage as well) kept
+   the clone and the warnings, so both changes were taken back; the second
+   of them ended global route at -15.7 ps setup and -49.9 ps hold at FF,
+   with the register spread at SS growing from 77 to 131 ps during the
+   repairs (not traced). The tree builder's clone is not yet handled.
 
 Third start, stage by stage::
 
@@ -54,8 +56,7 @@ Third start, stage by stage::
                              (the 99 % point)
     repair_design            453 slew and 4 capacitance misses, 974 buffers
     setup repair             2,508 endpoints, -89.5 ps -> +7.4 ps, 632 buffers,
-                             3,140 resized (3,022 of them VT swaps), 15 clones
-                             of logic gates,
+                             3,140 resized (3,022 of them VT swaps), 15 clones,
                              634 endpoints left inside the 50 ps margin
     hold repair (SPEF)       2,854 endpoints, -28.5 ps -> +5.0 ps with
                              3,243 buffers, in 4 minutes
@@ -96,6 +97,31 @@ rest.
 Not traced in this run: why setup repair started at -89.5 ps after the
 rebalancing against -41.5 ps in route-03's first try, and which registers
 set the minimum of 538.9 ps at SS that no stage at a branch's head reaches.
+
+Detailed route
+--------------
+
+``make build/flow/7_route.odb`` on the third start's database (detailed
+route of 2cdab25, 8 threads) took 1 h 49 min with a peak of 42.0 GB and
+ended with 0 violations (``DRT-0199``) and 0 antenna violations. Timing on
+the routed database with extracted parasitics, in a separate session with
+the ECO's own procedures (``load_eco_corners``, ``extract``,
+``slack_rows`` from ``flow/scripts/eco_common.tcl``, run from a scratch
+script that is not part of the flow)::
+
+    corner   setup    setup TNS   hold     hold TNS   hold, scan_en free
+    SS       -6.5     -16.3       -13.3    -18.7      -13.3
+    TT       +125.5   0.0         -11.0    -42.2      -11.0
+    FF       +175.0   0.0         -17.5    -1146.9    -17.5
+
+    setup SS  -6.5  u_fetch/_3365_ -> g_memory[2].u_memory/write_data_q[248]
+    hold FF  -17.5  g_memory[1].u_memory/write_data_q[223] -> g_memory[1].u_memory/u_sram
+             -17.4  u_halo/pin_beat_q[1] -> u_halo/u_port/slot[3].entry_data[50]
+
+Against route-01 (setup at SS -58.4 ps, 223 endpoints; hold at FF -30.9
+ps) the setup loss from global to detailed routing fell from 58 to 7 ps.
+The misses are the timing ECO's to repair; it was not run in this
+session, and no fill, GDS or sign-off run was made on this database.
 
 The clock tree's picture, ``route-04-clock.png`` (``make report-clock
 CLOCK_STAGE=7_1_grt``), shows the stage's tree; its colours come from a

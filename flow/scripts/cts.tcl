@@ -428,12 +428,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
-# No gate cloning: in run route-04 this repair cloned the clock gate of
-# lane_slice[3]'s weights, which splits a branch that the tree was just
-# balanced for, and the clone, named after the gate's hierarchical path,
-# did not come back from the global route stage's SPEF (16 STA-1648/1650
-# warnings, which fail that stage's log check)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # scan_en is a constant in both modes. It is freed for hold repair, so that
 # the chains' shift paths are repaired along with the functional ones, and

@@ -53,9 +53,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 released repair_design
-# No gate cloning, as at the clock tree and global route: a cloned clock
-# gate is a clock branch that the tree was never balanced for
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold is repaired with scan_en free, as at the clock tree, so that shift
 # paths are covered too

@@ -40,10 +40,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-# No gate cloning, as at the clock tree stage, whose repair cloned a clock
-# gate in run route-04: a clone of a gate splits a branch that the tree was
-# balanced for
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 released repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Hold repair on the router's parasitics, without a route after each
