@@ -52,7 +52,7 @@ $(STAMPS)/drt: $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $(STAMPS)/grt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
 $(STAMPS)/eco: $(STAMPS)/drt FORCE
 	@$(STAMP) $@ $(STAMPS)/drt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco.tcl flow/scripts/released.tcl \
-	  flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl flow/scripts/eco_report.tcl constraints/heron_gru_func.sdc
+	  flow/scripts/eco_common.tcl flow/scripts/clone_names.tcl flow/scripts/eco_route.tcl flow/scripts/eco_report.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	@$(STAMP) $@ $(STAMPS)/eco $(ROUTE_COMMON) flow/scripts/finish.tcl
 $(STAMPS)/gds: $(STAMPS)/final FORCE

@@ -8,7 +8,11 @@
 source flow/scripts/load_corners.tcl
 source flow/scripts/released.tcl
 source flow/scripts/eco_common.tcl
+source flow/scripts/clone_names.tcl
 load_eco_corners $flow_dir/7_route.odb
+# The routed database of route-04 still has the tree builder's clone names,
+# which its own SPEF would lose (flow/scripts/clone_names.tcl)
+escape_clone_names
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports/eco

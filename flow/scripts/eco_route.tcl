@@ -15,6 +15,8 @@ file mkdir $reports
 # With no net to route again, the repair changed nothing and the routed
 # database stands as it is: a detailed route of this block costs about as
 # much as the first one however small the change (run eco-01)
+# A report of an earlier route would be counted as this one's
+file delete -force $reports/drc.rpt
 set count_file $reports/nets_to_route.txt
 if {![file exists $count_file]} { error "no $count_file from the repair session" }
 set count [string trim [read [set in [open $count_file]]]][close $in]
