@@ -50,9 +50,17 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	  flow/scripts/clock_rebalance.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/drt: $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $(STAMPS)/grt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
-$(STAMPS)/eco: $(STAMPS)/drt FORCE
+# The ECO's three sessions have a stamp each, so that a change to one of
+# them starts from its own session
+$(STAMPS)/eco_repair: $(STAMPS)/drt FORCE
 	@$(STAMP) $@ $(STAMPS)/drt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco.tcl flow/scripts/released.tcl \
-	  flow/scripts/eco_common.tcl flow/scripts/clone_names.tcl flow/scripts/eco_route.tcl flow/scripts/eco_report.tcl constraints/heron_gru_func.sdc
+	  flow/scripts/eco_common.tcl flow/scripts/clone_names.tcl constraints/heron_gru_func.sdc
+$(STAMPS)/eco_route: $(STAMPS)/eco_repair FORCE
+	@$(STAMP) $@ $(STAMPS)/eco_repair NUM_CORES=$(NUM_CORES) $(COMMON) flow/settings_route.tcl \
+	  flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl
+$(STAMPS)/eco: $(STAMPS)/eco_route FORCE
+	@$(STAMP) $@ $(STAMPS)/eco_route NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco_common.tcl \
+	  flow/scripts/eco_report.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	@$(STAMP) $@ $(STAMPS)/eco $(ROUTE_COMMON) flow/scripts/finish.tcl
 $(STAMPS)/gds: $(STAMPS)/final FORCE
@@ -102,10 +110,14 @@ $(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb
 	$(RUN) $(LOGS)/7_2_detailed_route.log flow/scripts/detailed_route.tcl
 
 eco: $(FLOW)/7_3_eco.odb
-$(FLOW)/7_3_eco.odb: $(STAMPS)/eco $(FLOW)/7_route.odb
-	$(RUN) $(LOGS)/7_3_1_eco_repair.log flow/scripts/eco.tcl
-	$(RUN) $(LOGS)/7_3_2_eco_route.log flow/scripts/eco_route.tcl
-	$(RUN) $(LOGS)/7_3_3_eco_report.log flow/scripts/eco_report.tcl
+# run_stage.sh can fail on its log after the database is saved, so a failed
+# session removes its target
+$(FLOW)/7_3_1_eco_repair.odb: $(STAMPS)/eco_repair $(FLOW)/7_route.odb
+	$(RUN) $(LOGS)/7_3_1_eco_repair.log flow/scripts/eco.tcl || { rm -f $@; exit 1; }
+$(FLOW)/7_3_2_eco_route.odb: $(STAMPS)/eco_route $(FLOW)/7_3_1_eco_repair.odb
+	$(RUN) $(LOGS)/7_3_2_eco_route.log flow/scripts/eco_route.tcl || { rm -f $@; exit 1; }
+$(FLOW)/7_3_eco.odb: $(STAMPS)/eco $(FLOW)/7_3_2_eco_route.odb
+	$(RUN) $(LOGS)/7_3_3_eco_report.log flow/scripts/eco_report.tcl || { rm -f $@; exit 1; }
 
 final: $(FLOW)/final.odb
 $(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_3_eco.odb

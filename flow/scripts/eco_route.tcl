@@ -5,10 +5,28 @@ source flow/scripts/load.tcl
 source flow/settings_route.tcl
 source flow/scripts/eco_common.tcl
 read_db $flow_dir/7_3_1_eco_repair.odb
-read_guides $flow_dir/7_3_eco.guide
+set block [ord::get_db_block]
+
+# The database holds a guide for every net. Given all of them, the router
+# assigned tracks to every net again on top of the wires kept from the first
+# route (899,379 track wires) and stopped at 2.9 million violations in its
+# first pass and 45 GB, with a segmentation fault (the first ECO route of
+# route-04). A net that kept its wires therefore loses its guides, and only
+# the nets whose wires the repair session destroyed are routed.
+set kept_nets 0
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept_nets
+  } elseif {[llength [$net getGuides]]} {
+    incr routed_nets
+  }
+}
+puts "ECO: $kept_nets nets keep their wires, $routed_nets nets with guides to route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-set block [ord::get_db_block]
 set reports $flow_dir/reports/eco
 file mkdir $reports
 
