@@ -14,3 +14,5 @@ cts-03,2026-12-23,4515451,clock tree,-0.4,-0.8,-2.5,-,-,-,-
 route-03-grt,2026-12-24,4515451,global route (try 1),-32.3,-39.1,-34.7,0,-,-,-
 route-04-grt,2026-12-24,2cdab25,global route,0.3,0.0,-4.8,1,-,-,112318
 route-04,2026-12-24,2cdab25,detailed route,-6.5,-16.3,-17.5,-,0,-,-
+eco-02,2026-12-24,607440f,ECO repair (route session failed),9.8,0.0,5.0,-,-,-,-
+route-04-signoff,2026-12-24,5b9d7f6,sign-off without the ECO (GDS),-6.5,-16.3,-17.5,-,0,-,-
