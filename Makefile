@@ -44,7 +44,7 @@ $(STAMPS)/report_place: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place $(COMMON) flow/scripts/report_place.tcl
 ROUTE_COMMON := $(COMMON) flow/settings_route.tcl flow/scripts/load_corners.tcl
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@$(STAMP) $@ $(STAMPS)/place NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/cts.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
+	@$(STAMP) $@ $(STAMPS)/place NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/cts.tcl flow/scripts/clone_names.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl flow/scripts/released.tcl \
 	  flow/scripts/clock_rebalance.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc

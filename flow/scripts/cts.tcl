@@ -47,6 +47,10 @@ proc centre_of {iterms} {
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -root_buf $cts_root_buf -buf_list $cts_bufs \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# The builder's gate clones get names that SPEF loses (route-04's global
+# route): their '/' is escaped as in the builder's other cells
+source flow/scripts/clone_names.tcl
+escape_clone_names
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 save_stage $flow_dir/6_0_tree.odb
