@@ -12,9 +12,13 @@ needs beyond them: the views, the pins, the timing at the ports, clock,
 reset, scan, power, and what the timing models can and cannot be used for.
 
 Every figure here comes from run route-01 at commit d8fa22d, the first full
-run to GDS. That run is not signed off (see Open items), so the views will be
+run to GDS, unless it names another run. The power figures and the open
+items come from run route-04-signoff (route-04's detailed route of commit
+2cdab25, taken by hand through fill, GDS and sign-off at 5b9d7f6, without the
+timing ECO). Neither run is signed off (see Open items), so the views will be
 written again from the signed-off database, and the figures marked "from the
-final run" will be filled in then.
+final run" will be filled in then. The views in ``handoff/`` are still
+route-01's.
 
 Views
 -----
@@ -70,12 +74,14 @@ east    M6    ``halo_in_valid``,               y 81.17, 81.81
 east    M6    ``halo_out_data[0:63]``          y 82.45 to 122.77    0.64
 east    M6    ``halo_out_valid``,              y 123.41, 124.05
               ``halo_out_ready``
-south   M5    ``scan_in[k]``, ``scan_out[k]``  x 17.58 to 104.22 (k = 0 to 3),
-                                               211.79 to 298.43 (k = 4 to 7),
-                                               each pair 0.48 apart
+south   M5    ``scan_in[k]``, ``scan_out[k]``  x 17.58 to 104.22
+                                               (k = 0 to 3), 211.79
+                                               to 298.43 (k = 4 to
+                                               7), pairs 0.48 apart
 south   M5    ``feat_data[0:63]``              x 122.08 to 152.32   0.48
 south   M5    ``feat_valid``, ``feat_ready``   x 152.80, 153.28
-south   M5    ``clk``, ``rst_n``, ``scan_en``  x 157.26, 157.74, 158.22
+south   M5    ``clk``, ``rst_n``, ``scan_en``  x 157.26, 157.74,
+                                               158.22
 south   M5    ``hid_data[0:63]``               x 161.77 to 192.01   0.48
 south   M5    ``hid_valid``, ``hid_ready``     x 192.49, 192.97
 ======= ===== ================================ ==================== =========
@@ -264,24 +270,31 @@ passed in run route-01.
 Power and IR drop
 -----------------
 
-Power is analysed at TT on the workload testbench with extracted parasitics.
-The standard-cell figures of each window come from ``scripts/power_ratio.sh``
-and the totals from the sign-off power check (route-01, d8fa22d). Every
-figure is an estimate, because the abstract SRAM model shapes the activity,
-and the SRAM power rests on that model alone.
+Power is analysed at TT on the workload testbench with parasitics extracted
+from the routes. The standard-cell figures of each window come from
+``scripts/power_ratio.sh`` on the final netlist of run route-04-signoff
+(4 spans of 1,200 cycles a window, 100 % of the pins annotated). Every figure
+is an estimate, because the abstract SRAM model shapes the activity, and the
+SRAM power rests on that model alone (4 mW each in the sign-off power check).
 
-=================== ========== ========== ========== ========== ========= ==========
-window              cells (mW) internal   switching  leakage    clock     SRAMs
-                               (mW)       (mW)       (mW)       network   (mW)
-                                                                (mW)
-=================== ========== ========== ========== ========== ========= ==========
-full load           19.28      13.43      5.76       0.09       5.01      from the
-                                                                          final run
-partial load        9.85       7.03       2.72       0.10       3.53      from the
-                                                                          final run
-idle                4.23       3.17       0.95       0.10       2.80      from the
-                                                                          final run
-=================== ========== ========== ========== ========== ========= ==========
+=================== ========= ========= ========= ========= ========= ========= =========
+window              cells     clock     clock     gated     free-     combi-    leakage
+                    (mW)      above     below     registers clock     national  (mW)
+                              gates     gates     (mW)      registers (mW)
+                              (mW)      (mW)                (mW)
+=================== ========= ========= ========= ========= ========= ========= =========
+full load           19.52     1.854     3.151     5.366     0.419     8.606     0.130
+partial load        8.71      1.492     1.205     2.173     0.401     3.304     0.132
+idle                2.64      1.308     0.341     0.342     0.370     0.118     0.161
+=================== ========= ========= ========= ========= ========= ========= =========
+
+The windows are the testbench's own: full load from 979 to 202,879 ns (full
+array use), partial load from 202,879 to 232,879 ns (weight stream at one beat
+in three) and idle from 324,366 to 334,367 ns (waiting on halos and
+correlation samples). Idle is 13.5 % and partial load 44.6 % of full load,
+against 15 % and 45 % (route-04-signoff). 294 of 13,805 registers run on the
+free clock. The figures per window of route-01, before the second level of
+clock gates, were 19.28, 9.85 and 4.23 mW.
 
 Over the whole workload the block takes 76.9 mW, of which 55.1 mW is in the
 SRAMs, 6.3 mW in the clock network and 1.1 mW leakage. The static IR drop at
@@ -336,31 +349,36 @@ at commit 17e631d, whose RTL has the second level of clock gates
 Open items and known weaknesses
 -------------------------------
 
-Run route-01 is not signed off. These items stand open at commit d8fa22d and
-are expected to change in the final run:
+The block is not signed off. These items stand open in run route-04-signoff
+(route-04's detailed route without the timing ECO) and are expected to change
+in the final run:
 
 ================================ =============================================
-item                             figure (route-01, d8fa22d)
+item                             figure (route-04-signoff)
 ================================ =============================================
-setup inside the block at SS     -58.4 ps at 223 endpoints
-hold at FF                       -30.9 ps at 142 endpoints, input ports into
-                                 their capture registers
-hold at TT                       -3.7 ps at 7 endpoints (``scan_in[0]``)
-port register skew               83 ps at SS against 50 ps
-clock slew at TT                 212 ps against 60 ps at 144 pins
-signal slew                      up to 0.45 ns against 0.32 ns
-ports without a buffer           7 (``corr_valid``, ``feat_valid``,
-                                 ``hid_ready``, ``scan_out[3]``,
-                                 ``scan_out[4]`` and 2 more)
-routing rules                    4 M4 spacing violations at SRAM pins
-idle and partial power ratios    21.9 % and 51.1 % against 15 % and 45 %
+setup inside the block at SS     -6.5 ps at 6 endpoints
+hold at FF                       -17.5 ps at 334 endpoints, SRAM write data
+                                 into g_memory[1] worst
+hold at TT                       -11.0 ps at 10 endpoints
+hold at SS                       -12.4 ps at 2 endpoints (``scan_in[7]``)
+clock slew at TT                 186 ps against 60 ps at 34 pins
+signal slew                      0.377 ns against 0.32 ns at 2 pins
+proof against the RTL            2,399 of 13,914 registers not proved
+hand-off views                   not yet rebuilt from route-04: the SS
+                                 model's session loses the tree builder's
+                                 cloned clock gate in its SPEF
 ================================ =============================================
+
+Closed since route-01: the port registers' skew, the port buffers, the M4
+spacing violations at the SRAM pins and both power ratios
+(route-04-signoff).
 
 Known weaknesses of the views:
 
-- The ports that meet logic with no buffer have a large pin capacitance in
-  the models (``corr_valid`` 14.9 fF against about 0.6 fF for a buffered
-  port), which loads the top's drivers.
+- In route-01's models, which are still those in ``handoff/``, the ports
+  that meet logic with no buffer have a large pin capacitance
+  (``corr_valid`` 14.9 fF against about 0.6 fF for a buffered port), which
+  loads the top's drivers. Every port has a buffer since route-02.
 - The IR drop figure assumes the grid is fed over every M9 strap. The real
   bumps of the accelerator will give a larger drop.
 - The SRAM view is one typical table used at every corner, so every figure
