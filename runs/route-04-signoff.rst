@@ -65,9 +65,10 @@ The sign-off slacks equal the ECO's own measurement of the routed database
 - Setup at SS went from -58.4 to -6.5 ps, hold at FF from -30.9 to
   -17.5 ps. Hold at SS is a new miss of 12.4 ps at two scan inputs.
 - Signal slew: 2 pins against 189 to 356. Clock slew at TT: 34 pins at up
-  to 186 ps against 144 pins at 212 ps. The worst clock pin is in
-  lane_slice[3], the lane whose weight clock gate the tree builder cloned;
-  the branch was not traced.
+  to 186 ps against 144 pins at 212 ps. The worst clock pin is on the
+  leaf net ``clknet_3_2__leaf_u_mac_array/lane_slice[3].product_clk``: 6
+  registers spread over 40 um behind a BUFx12f (read from ``final.odb``), a
+  load that does not explain the slew. Not traced further.
 - The proof against the RTL, which left no register open on the placed
   netlist in run rtl-01, leaves 2,399 here. Every difference comes through
   16 registers without a partner, among them u_fetch._3365_, the start of
