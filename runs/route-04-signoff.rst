@@ -54,6 +54,20 @@ GDS. Check lines as printed (times in seconds from the start)::
           slew/func/TT: 186.17 ps (at most 60),
           u_mac_array/lane_slice[3].product_channel[1]$_DFF_P_/CLK; 34 of
           13805 pins over
+    FAIL  routing      6 of 7 items passed
+          pending/rules/Metal_Spacing/M4: nothing fails under the pending row
+
+    SIGNOFF FAIL heron_gru (not signed off): 23 passed; failed: routing,
+    slack, clocks, electrical, rebuilt; open: rtl; not applicable: frozen,
+    antenna, levels, faults, record
+
+The run took 3,850 s. It read the pending rows of commit 5b9d7f6, which
+still held route-01's figures. Three of its failures are rows under which
+nothing fails any more (port skew, port buffers, M4 spacing): those rows are
+dropped, and every other failure now has a row with this run's figure, so
+the verdict with the new rows is expected to be SIGNOFF OPEN. That was not
+run again. ``runs/signoff.csv`` is this run's record (setup -6.495 ps, hold
+-17.491 ps, 14,819.1 um2 of cells, 76.7 mW, 1,156,870 um of wire).
 
 The sign-off slacks equal the ECO's own measurement of the routed database
 (run eco-02) within 0.1 ps. What changed against route-01:
