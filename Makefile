@@ -1,6 +1,9 @@
 # Heron-GRU implementation flow
 
 NUM_CORES ?= 8
+# Detailed routing runs alone (about 42 GB), so it takes more of the cores;
+# its threads are pinned like the other stages'
+ROUTE_CORES ?= 12
 COLUMNS   ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -10,6 +13,7 @@ STAMPS   := $(FLOW)/stamps
 LOGS     := $(FLOW)/logs
 STAMP    := flow/scripts/stamp.sh
 RUN      := NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen flow/scripts/run_stage.sh
+RUN_ROUTE := NUM_CORES=$(ROUTE_CORES) QT_QPA_PLATFORM=offscreen flow/scripts/run_stage.sh
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
@@ -49,14 +53,14 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl flow/scripts/released.tcl \
 	  flow/scripts/clock_rebalance.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/drt: $(STAMPS)/grt FORCE
-	@$(STAMP) $@ $(STAMPS)/grt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
+	@$(STAMP) $@ $(STAMPS)/grt ROUTE_CORES=$(ROUTE_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
 # The ECO's three sessions have a stamp each, so that a change to one of
 # them starts from its own session
 $(STAMPS)/eco_repair: $(STAMPS)/drt FORCE
 	@$(STAMP) $@ $(STAMPS)/drt NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/released.tcl \
 	  flow/scripts/eco_common.tcl flow/scripts/clone_names.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/eco_route: $(STAMPS)/eco_repair FORCE
-	@$(STAMP) $@ $(STAMPS)/eco_repair NUM_CORES=$(NUM_CORES) $(COMMON) flow/settings_route.tcl \
+	@$(STAMP) $@ $(STAMPS)/eco_repair ROUTE_CORES=$(ROUTE_CORES) $(COMMON) flow/settings_route.tcl \
 	  flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl
 $(STAMPS)/eco: $(STAMPS)/eco_route FORCE
 	@$(STAMP) $@ $(STAMPS)/eco_route NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco_common.tcl \
@@ -107,7 +111,7 @@ route: $(FLOW)/7_route.odb
 $(FLOW)/7_1_grt.odb: $(STAMPS)/grt $(FLOW)/6_cts.odb
 	$(RUN) $(LOGS)/7_1_global_route.log flow/scripts/global_route.tcl
 $(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb
-	$(RUN) $(LOGS)/7_2_detailed_route.log flow/scripts/detailed_route.tcl
+	$(RUN_ROUTE) $(LOGS)/7_2_detailed_route.log flow/scripts/detailed_route.tcl
 
 eco: $(FLOW)/7_3_eco.odb
 # run_stage.sh can fail on its log after the database is saved, so a failed
@@ -116,7 +120,7 @@ $(FLOW)/7_3_1_eco_repair.odb: $(STAMPS)/eco_repair $(FLOW)/7_route.odb
 	$(RUN) $(LOGS)/7_3_0_eco_extract.log flow/scripts/eco_extract.tcl
 	$(RUN) $(LOGS)/7_3_1_eco_repair.log flow/scripts/eco.tcl || { rm -f $@; exit 1; }
 $(FLOW)/7_3_2_eco_route.odb: $(STAMPS)/eco_route $(FLOW)/7_3_1_eco_repair.odb
-	$(RUN) $(LOGS)/7_3_2_eco_route.log flow/scripts/eco_route.tcl || { rm -f $@; exit 1; }
+	$(RUN_ROUTE) $(LOGS)/7_3_2_eco_route.log flow/scripts/eco_route.tcl || { rm -f $@; exit 1; }
 $(FLOW)/7_3_eco.odb: $(STAMPS)/eco $(FLOW)/7_3_2_eco_route.odb
 	$(RUN) $(LOGS)/7_3_3_eco_report.log flow/scripts/eco_report.tcl || { rm -f $@; exit 1; }
 
