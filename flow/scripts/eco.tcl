@@ -62,13 +62,19 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 released repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# The route session routes every net again, so every repaired path gets
+# new wires after the repair. These margins, above the tree stage's, cover
+# that change.
+set eco_setup_margin 10.0
+set eco_hold_margin 10.0
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 
 # Hold is repaired with scan_en free, as at the clock tree, so that shift
 # paths are covered too
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_hold_at_ports -hold_margin $hold_margin
+repair_hold_at_ports -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Changed cells. A cell that kept its place and master but lost or gained a
