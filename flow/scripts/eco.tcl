@@ -115,7 +115,7 @@ unset locked placed_cells
 # Nets to route again
 set nets {}
 foreach inst $changed_cells {
-  foreach iterm [$inst getITerms] { set nets [net_on $nets $iterm] }
+  foreach iterm [$inst getITerms] { net_on nets $iterm }
 }
 
 # A routed block's ECO route can stop with DRT-1231 (no access point) on a
@@ -150,7 +150,7 @@ foreach inst $changed_cells {
         if {[$other xMax] < $xlo || [$other xMin] > $xhi || [$other yMax] < $ylo || [$other yMin] > $yhi} continue
         foreach iterm [$neighbour getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { set nets [net_on $nets $iterm] }
+          if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { net_on nets $iterm }
         }
       }
     }

@@ -60,10 +60,12 @@ proc slack_rows {stage} {
 }
 
 # The nets of a pin, added to a dict of nets by name
-proc net_on {nets iterm} {
+# The dict is changed in place: passed by value, it was copied on every
+# call, and the repair session spent over 40 minutes on those copies
+proc net_on {var iterm} {
+  upvar 1 $var nets
   set net [$iterm getNet]
   if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-  return $nets
 }
 proc destroy_wires {nets} {
   dict for {name net} $nets {

@@ -67,7 +67,7 @@ if {$count == 0} {
     set retry {}
     foreach word [regexp -all -inline {\S+} $message] {
       set iterm [$block findITerm [string trim $word "().,"]]
-      if {$iterm ne "NULL"} { set retry [net_on $retry $iterm] }
+      if {$iterm ne "NULL"} { net_on retry $iterm }
     }
     if {![dict size $retry]} { error $message }
     puts "ECO: DRT-1231, [dict size $retry] nets stripped and routed again"
