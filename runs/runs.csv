@@ -21,3 +21,5 @@ synth-02,2026-12-24,b61359b,synth,-,-,-,-,-,-,95970
 synth-02-place,2026-12-24,b61359b,place,-55.8,-4417.5,27.1,0,-,13256.7,96772
 cts-04,2026-12-24,9c6fe2a,clock tree (trial),-,-,-,-,-,-,-
 route-05-cts,2026-12-24,9c6fe2a,clock tree,-2.1,-13.6,-3.1,-,-,-,-
+route-06-grt,2026-12-25,6c95d62,global route,-10.2,-10.2,-35.9,0,-,-,-
+route-06,2026-12-25,6c95d62,detailed route (extracted),-18.0,-44.7,-30.3,-,0,-,-
