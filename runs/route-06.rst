@@ -56,13 +56,13 @@ and 1,204,150 vias.
 On the extracted parasitics, as the ECO reads them
 (``reports/eco/metrics.csv``, rows ``routed``):
 
-====== ========= ========== ========= ==========
-corner setup (ps) setup TNS hold (ps) hold TNS
-====== ========= ========== ========= ==========
-SS     -18.0     -44.7      -12.1     -340.0
-TT     +125.6    0          -23.9     -1,197.0
-FF     +179.3    0          -30.3     -4,554.4
-====== ========= ========== ========= ==========
+====== ========== ========== ========= ==========
+corner setup (ps) setup TNS  hold (ps) hold TNS
+====== ========== ========== ========= ==========
+SS     -18.0      -44.7      -12.1     -340.0
+TT     +125.6     0          -23.9     -1,197.0
+FF     +179.3     0          -30.3     -4,554.4
+====== ========== ========== ========= ==========
 
 The worst setup path runs from ``u_fetch/op_q[0]`` into
 ``g_memory[2].u_memory/write_data_q[193]``, and the worst hold path at every
