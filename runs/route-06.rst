@@ -88,3 +88,50 @@ left 2,399 registers differing; synthesis now keeps every register's name
 expected to stay without a partner, is no longer reported. The 66 points on
 random cycles are the MAC lanes' adder sums, as in run rtl-01. This is not
 the full sign-off run, and the ECO's netlist has not been through it.
+
+Timing ECO
+----------
+
+``make eco`` at dfb8245 (the repair's first start, at e340156, was stopped
+after 40 minutes in its net collection, which copied a dict on every pin;
+fixed in dfb8245). Repair on the extracted parasitics at SS, TT and FF with
+10 ps of setup and hold margin: 15 Vt swaps for setup, and hold buffers,
+8,203 cells added, resized or reconnected in all (+0.8 % area; the
+resizer's own line says 73 hold buffers). Hold stopped at +5.3 ps at
+``g_memory[1]``'s ``wd_in[177]``, short of the margin.
+
+The route destroys every wire and routes the whole block again on the
+repair's guides (0c85270): 119,719 nets in 1 h 41 min on 12 threads, peak
+44.0 GB. Violations by pass: 34,432, 4,274, 2,942, 95, 7, 6, 6, then 0.
+1,159,156 um of wire and 1,222,324 vias.
+
+Measured by ``eco_report.tcl`` on its own extraction (rows ``eco`` of
+``reports/eco/metrics.csv``; hold in both modes is the same):
+
+====== ========== ========== ========= ========== ==============
+corner setup (ps) setup TNS  hold (ps) hold TNS   before the ECO
+====== ========== ========== ========= ========== ==============
+SS     +14.5      0          +13.0     0          -18.0 / -12.1
+TT     +121.8     0          +11.0     0          +125.6 / -23.9
+FF     +176.1     0          -2.8      -3.2       +179.3 / -30.3
+====== ========== ========== ========= ========== ==============
+
+Two hold endpoints miss at FF, both SRAM data inputs of ``g_memory[1]``::
+
+    g_memory[1].u_memory/write_data_q[177] -> g_memory[1].u_memory/u_sram/memory   -2.8 ps
+    g_memory[1].u_memory/write_data_q[247] -> g_memory[1].u_memory/u_sram/memory   -0.4 ps
+
+The repair left 5.3 ps there, and the new route took 8 ps of it. This is
+the flow's own measurement, not sign-off's.
+
+.. image:: route-06-layout.png
+   :width: 600
+
+Not run
+-------
+
+Fill, GDS, the views and the sign-off run did not run on this database
+within the session (``make gds`` had started). The power ratios, clock
+slew at TT and signal slew after routing are therefore not measured for
+route-06. The build folder keeps every database, so the next run starts
+at fill.
