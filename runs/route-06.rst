@@ -124,6 +124,15 @@ Two hold endpoints miss at FF, both SRAM data inputs of ``g_memory[1]``::
 The repair left 5.3 ps there, and the new route took 8 ps of it. This is
 the flow's own measurement, not sign-off's.
 
+Signal slew (``reports/eco/electrical.txt``, worst over the corners): two
+pins over the 320 ps limit, ``g_memory[5].u_memory/_2081_/A1`` at 340.0 ps
+and ``g_memory[6].u_memory/_1879_/A`` at 337.7 ps, the same kind of memory
+port input logic as route-04's two pins.
+
+``make gds`` ran ``eco_report.tcl`` a second time, because the stage's copy
+of the routed database kept the route's file time; the copy now gets the
+current time.
+
 .. image:: route-06-layout.png
    :width: 600
 

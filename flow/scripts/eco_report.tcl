@@ -30,3 +30,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # is not kept in it
 file copy -force $flow_dir/7_3_2_eco_route.odb $flow_dir/7_3_eco.odb.tmp
 file rename -force $flow_dir/7_3_eco.odb.tmp $flow_dir/7_3_eco.odb
+# The copy keeps the route's time, which would leave make redoing this stage
+file mtime $flow_dir/7_3_eco.odb [clock seconds]
