@@ -28,7 +28,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn scan place check-place cts route eco final gds report-clock report-final signoff bench synth-trials clean FORCE
+.PHONY: all synth floorplan pdn scan place check-place cts route eco touch final gds report-clock report-final signoff bench synth-trials clean FORCE
 all: place
 
 # Stamps hold a hash of each stage's inputs and change only with it
@@ -65,8 +65,17 @@ $(STAMPS)/eco_route: $(STAMPS)/eco_repair FORCE
 $(STAMPS)/eco: $(STAMPS)/eco_route FORCE
 	@$(STAMP) $@ $(STAMPS)/eco_route NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco_common.tcl \
 	  flow/scripts/eco_report.tcl constraints/heron_gru_func.sdc
-$(STAMPS)/final: $(STAMPS)/eco FORCE
-	@$(STAMP) $@ $(STAMPS)/eco $(ROUTE_COMMON) flow/scripts/finish.tcl
+$(STAMPS)/touch_repair: $(STAMPS)/eco FORCE
+	@$(STAMP) $@ $(STAMPS)/eco NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/touch.tcl flow/scripts/released.tcl \
+	  flow/scripts/eco_common.tcl constraints/heron_gru_func.sdc
+$(STAMPS)/touch_route: $(STAMPS)/touch_repair FORCE
+	@$(STAMP) $@ $(STAMPS)/touch_repair ROUTE_CORES=$(ROUTE_CORES) $(COMMON) flow/settings_route.tcl \
+	  flow/scripts/eco_common.tcl flow/scripts/touch_route.tcl
+$(STAMPS)/touch: $(STAMPS)/touch_route FORCE
+	@$(STAMP) $@ $(STAMPS)/touch_route NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco_common.tcl \
+	  flow/scripts/touch_report.tcl constraints/heron_gru_func.sdc
+$(STAMPS)/final: $(STAMPS)/touch FORCE
+	@$(STAMP) $@ $(STAMPS)/touch $(ROUTE_COMMON) flow/scripts/finish.tcl
 $(STAMPS)/gds: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $(STAMPS)/final flow/scripts/gds.sh
 
@@ -124,8 +133,21 @@ $(FLOW)/7_3_2_eco_route.odb: $(STAMPS)/eco_route $(FLOW)/7_3_1_eco_repair.odb
 $(FLOW)/7_3_eco.odb: $(STAMPS)/eco $(FLOW)/7_3_2_eco_route.odb
 	$(RUN) $(LOGS)/7_3_3_eco_report.log flow/scripts/eco_report.tcl || { rm -f $@; exit 1; }
 
+# Touch-up ECO: the few items that the ECO's route leaves (hold endpoints,
+# clock and signal slew, early port registers), mended by a few hundred
+# cells, and the whole block routed again (run route-07). Its three
+# scripts repeat parts of the ECO's rather than share them, because a
+# change to a file in the ECO's stamps makes its 3 h result stale.
+touch: $(FLOW)/7_4_touch.odb
+$(FLOW)/7_4_1_touch_repair.odb: $(STAMPS)/touch_repair $(FLOW)/7_3_eco.odb
+	$(RUN) $(LOGS)/7_4_1_touch_repair.log flow/scripts/touch.tcl || { rm -f $@; exit 1; }
+$(FLOW)/7_4_2_touch_route.odb: $(STAMPS)/touch_route $(FLOW)/7_4_1_touch_repair.odb
+	$(RUN_ROUTE) $(LOGS)/7_4_2_touch_route.log flow/scripts/touch_route.tcl || { rm -f $@; exit 1; }
+$(FLOW)/7_4_touch.odb: $(STAMPS)/touch $(FLOW)/7_4_2_touch_route.odb
+	$(RUN) $(LOGS)/7_4_3_touch_report.log flow/scripts/touch_report.tcl || { rm -f $@; exit 1; }
+
 final: $(FLOW)/final.odb
-$(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_3_eco.odb
+$(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_4_touch.odb
 	$(RUN) $(LOGS)/8_finish.log flow/scripts/finish.tcl
 
 gds: $(FLOW)/final.gds
