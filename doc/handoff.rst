@@ -11,14 +11,13 @@ Integrating sixteen Heron-GRU blocks. This guide gives what an integrator
 needs beyond them: the views, the pins, the timing at the ports, clock,
 reset, scan, power, and what the timing models can and cannot be used for.
 
-Every figure here comes from run route-01 at commit d8fa22d, the first full
-run to GDS, unless it names another run. The power figures and the open
-items come from run route-04-signoff (route-04's detailed route of commit
-2cdab25, taken by hand through fill, GDS and sign-off at 5b9d7f6, without the
-timing ECO). Neither run is signed off (see Open items), so the views will be
-written again from the signed-off database, and the figures marked "from the
-final run" will be filled in then. The views in ``handoff/`` are still
-route-01's.
+The figures come from run route-06-signoff, the latest full sign-off run,
+which took run route-06's timing-ECO route through fill, GDS and sign-off at
+commit 8a217c5 (runs/route-06-signoff.rst). A figure that this run did not
+measure again is kept with the older run that gave it, mostly route-01 at
+commit d8fa22d, the first full run to GDS. The block is not signed off (see
+Open items). The views in ``handoff/`` are still route-01's, and they will be
+written again from the signed-off database.
 
 Views
 -----
@@ -28,7 +27,10 @@ Views
 reads into ``handoff/``. The manifest there names the database by its
 SHA-256 and gives the size and hash of every view, so a view can always be
 traced to its layout. Sign-off compares the committed views with a fresh
-build (its ``rebuilt`` check) and fails when they differ.
+build (its ``rebuilt`` check) and fails when they differ. In route-06-signoff
+that check is open, because ``handoff/`` holds route-01's views. Route-06's
+views were built beside its sign-off run but not committed, because the
+touch-up ECO changes the database again.
 
 ============================== ====================================================
 view                           use
@@ -40,7 +42,7 @@ view                           use
 ``heron_gru_shift.sdc``        the block's constraints in scan shift
 ``heron_gru.v``                netlist without supplies, for simulation and STA
 ``heron_gru_pwr.v``            netlist with ``VDD`` and ``VSS``, in the build only
-``heron_gru.gds``              layout, in the build only (218 MB), by its hash
+``heron_gru.gds``              layout, in the build only (218 MB in route-01)
 ``heron_gru_SS.spef``,         parasitics of the routed block, in the build only
 ``heron_gru_FF.spef``
 ============================== ====================================================
@@ -49,8 +51,9 @@ Each model is written in an OpenROAD session that has only its own corner's
 Liberty loaded, from the functional constraints without driving cells, so
 that its arcs start at the pins. Both netlists leave out fill and well taps,
 which hold no devices. The two SDC files are written by the timer from the
-project's constraints, so they read without the helper that those source.
-They name the port budgets' reference register as picked at SS.
+project's constraints, so they read without the sign-off tool's Tcl
+procedures that the constraints source. They name the port budgets'
+reference register as picked at SS.
 
 Outline and pins
 ----------------
@@ -59,7 +62,8 @@ The abstract is of class BLOCK with its origin at the lower left corner.
 Every signal pin is a single rectangle 0.5 um deep at the die edge, M5 on the
 north and south edges and M6 on the west and east edges, as in the floorplan.
 Positions are the pin centres along the edge, measured from the lower left
-corner.
+corner. The positions and the straps below are read from route-01's
+abstract in ``handoff/`` and were not measured again in route-06-signoff.
 
 ======= ===== ================================ ==================== =========
 edge    layer pins                             position (um)        pitch (um)
@@ -96,53 +100,49 @@ or overlay them on M9, because nothing below M9 is reachable.
 Clock
 -----
 
-``clk`` enters on the south edge and drives a buffered tree with 236 clock
-gates. The port budgets count from the mean clock arrival at the block's
-registers, so the top's clock tree must deliver ``clk`` to the pin earlier
-than to its own registers by that insertion. The models give it as the clock
-pin's minimum and maximum clock tree path.
+``clk`` enters on the south edge and drives a buffered tree with 245 clock
+gates (route-06-signoff, 8a217c5). The port budgets count from the mean
+clock arrival at the block's registers, so the top's clock tree must deliver
+``clk`` to the pin earlier than to its own registers by that insertion.
 
-Clock arrival from the ``clk`` pin (route-01, d8fa22d, extracted parasitics,
-clock pin driven by BUFx2 as in the constraints):
+Clock arrival from the ``clk`` pin (route-06-signoff, 8a217c5, extracted
+parasitics, clock propagated through the tree):
 
-===================================== ======== ======== ========
-figure (ps)                           SS       TT       FF
-===================================== ======== ======== ========
-all 13,812 registers, mean            437.8    314.7    245.4
-all registers, skew (max - min)       174.5    135.2    118.5
-440 port registers, mean              457.8    338.0    268.9
-440 port registers, min to max        400.3 to 290.6 to 228.2 to
-                                      521.1    395.1    321.7
-port registers, furthest from the     83.4     80.4     76.3
-mean of all registers
-model's clock tree path, min to max   243.5 to                 156.1 to
-(ideal edge at the pin)               501.4                    334.0
-===================================== ======== ======== ========
+================================= ============== ============== ==============
+figure (ps)                       SS             TT             FF
+================================= ============== ============== ==============
+all 13,814 registers, mean        561.8          403.8          314.5
+all registers, min to max         460.3 to 617.9 332.0 to 462.9 260.0 to 373.0
+all registers, skew (max - min)   157.6          130.8          112.9
+444 port registers, mean          566.7          410.8          321.7
+444 port registers, min to max    499.0 to 598.9 357.0 to 443.8 276.4 to 356.1
+port register furthest from mean  62.7           46.9           41.6
+================================= ============== ============== ==============
 
-The driving cell of the constraints (BUFx2 into the 17 fF clock pin) adds
-55 ps and a 138 ps edge at the pin at SS, and the tree is about 18 ps slower
-again behind that edge. The models assume a sharp edge at the pin, so the
-top should drive ``clk`` with a strong buffer close to the pin.
+The models give the insertion as the clock pin's minimum and maximum clock
+tree path, for an ideal edge at the pin. In route-01's models, still those
+in ``handoff/``, it is 243.5 to 501.4 ps at SS and 156.1 to 334.0 ps at FF,
+for a register mean of 437.8 ps at SS. In route-01 the driving cell of the
+constraints (BUFx2 into the 17 fF clock pin) added 55 ps and a 138 ps edge
+at the pin at SS, and the tree was about 18 ps slower behind that edge.
+None of these was measured again. The models assume a sharp edge at the
+pin, so the top should drive ``clk`` with a strong buffer close to the pin.
 
 The SRAM clock pins are hung on the tree ahead of the registers, so that the
 SRAMs' 50 ps hold on their inputs is met without hold buffers. Their lead
-over the register mean (route-01, d8fa22d):
+over the register mean (route-06-signoff, 8a217c5):
 
-======== ======= ======= =======
-SRAM     SS (ps) TT (ps) FF (ps)
-======== ======= ======= =======
-H0       99.0    69.5    53.9
-H1       61.3    44.5    36.0
-H2       61.0    39.9    29.5
-F0       76.2    52.2    39.4
-F1       125.9   89.8    69.3
-F2       126.0   83.5    60.5
-A        116.2   80.3    60.2
-G        51.3    35.5    27.9
-======== ======= ======= =======
+========== ====== ====== ====== ====== ====== ====== ====== ======
+lead (ps)  H0     H1     H2     F0     F1     F2     A      G
+========== ====== ====== ====== ====== ====== ====== ====== ======
+SS         161.9  72.0   128.0  96.1   63.7   92.4   85.1   113.2
+TT         108.7  45.2   88.6   66.0   44.2   49.6   49.2   81.0
+FF         77.5   30.6   66.4   48.8   33.4   26.3   29.2   62.3
+========== ====== ====== ====== ====== ====== ====== ====== ======
 
-The planned lead was 35 ps at FF. The three SRAMs of the east column (F1, F2
-and A) lead by 60 to 70 ps at FF, which costs their write paths setup.
+The plan sets the lead at 35 ps at FF. Global route's rebalancing raised the
+register mean by about 57 ps and left the SRAM clocks where they were (run
+route-06), so the leads now range from 26.3 to 77.5 ps at FF.
 
 Port timing
 -----------
@@ -168,11 +168,16 @@ all functional ports               0 to 400      0 to 400        shift
                                    at least      at least
 ================================== ============= =============== ========
 
-Read from the pin, the models give these ranges over each group (route-01,
-d8fa22d). Setup and hold are counted from the clock edge at the ``clk`` pin,
-and clock-to-output is at 10 fF. A negative setup means that data may arrive
-after the edge at the pin, because the registers see the clock some 450 ps
-later.
+On the flat timing against these budgets every port meets setup and hold
+at every corner (route-06-signoff, 8a217c5). The block's worst setup path at
+SS is an input, ``wt_data[14]``, with 13.7 ps of slack.
+
+Read from the pin, route-01's models give these ranges over each group
+(route-01, d8fa22d). They were not measured again, because the views were
+not rebuilt. Setup and hold are counted from the clock edge at the ``clk``
+pin, and clock-to-output is at 10 fF. A negative setup means that data may
+arrive after the edge at the pin, because the registers saw the clock some
+440 ps later in route-01.
 
 =================== ================== ================== ================== ==================
 ports               setup SS (ps)      hold SS (ps)       setup FF (ps)      hold FF (ps)
@@ -186,9 +191,9 @@ ports               setup SS (ps)      hold SS (ps)       setup FF (ps)      hol
 ``scan_in``         -236 to -199       237 to 283         -182 to -146       166 to 209
 =================== ================== ================== ================== ==================
 
-Clock-to-output is read from the models at 10 fF outside, to which the
+Clock-to-output is read from the same models at 10 fF outside, to which the
 timer adds the pin's own capacitance (the wire inside the block, up to
-46 fF on ``halo_out_data[52]``).
+46 fF on ``halo_out_data[52]``, route-01).
 
 =================== ========================== ==========================
 outputs             clock-to-output SS (ps)    clock-to-output FF (ps)
@@ -247,16 +252,17 @@ and its frame, and the shared stream cannot resume.
 Scan
 ----
 
-Every flop except the SRAM contents is on one of 8 chains, 1,726 flops on
-chains 0, 2, 4 and 6 and 1,727 on chains 1, 3, 5 and 7 (route-01, d8fa22d).
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The flops are split into
-eight stripes of equal count from west to east, and each chain runs north
-through the west half of its stripe and back south through the east half.
-The scan flops (SDFH) have only an inverting output, so a chain of odd length
-inverts: ``scan_out[k]`` gives the bit shifted into ``scan_in[k]`` L cycles
-earlier, inverted on chains 1, 3, 5 and 7. The order of the flops in each
-chain is listed by the flow in ``build/flow/reports/place/scan_chains.csv``
-(first and last flop) and traced from the netlist by the scan shift check.
+Every flop except the SRAM contents is on one of 8 chains. In
+route-06-signoff (8a217c5) the 13,814 scan flops give 1,726 flops on chains
+0 and 4 and 1,727 on each of the other six. Chain k runs from ``scan_in[k]``
+to ``scan_out[k]``. The flops are split into eight stripes of equal count
+from west to east, and each chain runs north through the west half of its
+stripe and back south through the east half. The scan flops (SDFH) have only
+an inverting output, so a chain of odd length inverts: ``scan_out[k]`` gives
+the bit shifted into ``scan_in[k]`` L cycles earlier, inverted on chains 1,
+2, 3, 5, 6 and 7. The order of the flops in each chain is listed by the flow
+in ``build/flow/reports/place/scan_chains.csv`` (first and last flop) and
+traced from the netlist by the scan shift check.
 
 To shift, hold ``rst_n`` high, raise ``scan_en`` (it has the same 500 ps
 budget as in the functional mode) and clock at up to 100 MHz, the shift
@@ -264,46 +270,55 @@ mode's period. ``scan_en`` also opens every clock gate through its test
 enable. Capture is an ordinary functional cycle with ``scan_en`` low, timed
 by the functional constraints. To leave shift mode, lower ``scan_en`` and
 apply a reset before functional use, because shifting leaves every register
-in an arbitrary state. The shift of all 8 chains through the final netlist
-passed in run route-01.
+in an arbitrary state. In route-06-signoff the trace and the shift of all
+8 chains through the final netlist passed.
 
 Power and IR drop
 -----------------
 
-Power is analysed at TT on the workload testbench with parasitics extracted
-from the routes. The standard-cell figures of each window come from
-``scripts/power_ratio.sh`` on the final netlist of run route-04-signoff
-(4 spans of 1,200 cycles a window, 100 % of the pins annotated). Every figure
-is an estimate, because the abstract SRAM model shapes the activity, and the
-SRAM power rests on that model alone (4 mW each in the sign-off power check).
+Power is analysed at TT on the final netlist, with parasitics extracted
+from the routes and the clock propagated through the tree. The activity
+comes from the workload testbench, in its own windows: full load from 979
+to 202,879 ns (full array use), partial load from 202,879 to 232,879 ns
+(weight stream at one beat in three) and idle from 324,366 to 334,367 ns
+(waiting on halos and correlation samples). ``scripts/power_ratio.sh``
+traces each window in 4 spans, 4,800 cycles in all, with 100 % of the pins
+annotated. The SRAMs are left out, and every figure is an estimate, because
+the abstract SRAM model shapes the activity. The groups give dynamic power,
+and the leakage is that of all cells (route-06-signoff, 8a217c5):
 
-=================== ========= ========= ========= ========= ========= ========= =========
-window              cells     clock     clock     gated     free-     combi-    leakage
-                    (mW)      above     below     registers clock     national  (mW)
-                              gates     gates     (mW)      registers (mW)
-                              (mW)      (mW)                (mW)
-=================== ========= ========= ========= ========= ========= ========= =========
-full load           19.52     1.854     3.151     5.366     0.419     8.606     0.130
-partial load        8.71      1.492     1.205     2.173     0.401     3.304     0.132
-idle                2.64      1.308     0.341     0.342     0.370     0.118     0.161
-=================== ========= ========= ========= ========= ========= ========= =========
+============================== ========= ========= =========
+figure (mW)                    full      partial   idle
+============================== ========= ========= =========
+standard cells                 19.935    8.895     2.697
+clock                          5.118     2.767     1.699
+clock above the gates          1.889     1.524     1.338
+clock below the gates          3.216     1.229     0.346
+gated registers                5.340     2.164     0.342
+free-clock registers           0.424     0.406     0.375
+combinational                  8.930     3.432     0.122
+leakage                        0.139     0.141     0.176
+============================== ========= ========= =========
 
-The windows are the testbench's own: full load from 979 to 202,879 ns (full
-array use), partial load from 202,879 to 232,879 ns (weight stream at one beat
-in three) and idle from 324,366 to 334,367 ns (waiting on halos and
-correlation samples). Idle is 13.5 % and partial load 44.6 % of full load,
-against 15 % and 45 % (route-04-signoff). 294 of 13,805 registers run on the
-free clock. The figures per window of route-01, before the second level of
-clock gates, were 19.28, 9.85 and 4.23 mW.
+Idle is 13.5 % and partial load 44.6 % of full load, against limits of 15 %
+and 45 % (route-06-signoff). 298 of 13,814 registers run on the free clock.
+The figures per window of route-01, before the second level of clock gates,
+were 19.28, 9.85 and 4.23 mW.
 
-Over the whole workload the block takes 76.9 mW, of which 55.1 mW is in the
-SRAMs, 6.3 mW in the clock network and 1.1 mW leakage. The static IR drop at
-that power is 0.75 % (5.3 mV) with the grid fed over all its M9 straps. The
-drop per window, and with the accelerator's real feed points, is from the
-final run. Leakage at SS is about 7 times that at TT.
+Over the whole workload the sign-off power check gives 77.1 mW, of which
+55.1 mW is in the SRAMs (on the abstract model alone), 6.2 mW in the clock
+network and 1.2 mW leakage (route-06-signoff, estimates). The static IR drop
+at that power, with the grid fed over all its M9 straps, is 0.68 % (4.77 mV)
+on ``VDD`` and 0.66 % (4.62 mV) on ``VSS`` (route-06-signoff, estimates).
+The drop per window and with the accelerator's real feed points has not been
+measured. Leakage at SS was about 7 times that at TT (route-01, not measured
+again).
 
 Limits of use of the timing models
 ----------------------------------
+
+These figures are those of route-01's models in ``handoff/``, not measured
+again.
 
 - The models cover the functional mode alone. ``scan_en`` was held at 0 when
   they were written, so it has no arc, and scan shift must be timed on the
@@ -341,44 +356,59 @@ therefore takes at most 1,211,018 cycles, or 1,577 cycles per pixel over the
 tile's 768 pixels. The array alone needs 1,196,544 cycles per iteration at
 full weight rate (1,558 per pixel), so loading, unloading and stalls add
 1.2 %. The workload's own figure, measured between the starts of two
-iterations of a 32 x 4 tile, is also 1,577 cycles per pixel (run route-01,
-d8fa22d), against the specification's limit of 1,600. The same long run
-at commit 17e631d, whose RTL has the second level of clock gates
-(d9a1175), takes the same 1,211,018 cycles: the gating adds no cycle.
+iterations of a 32 x 4 tile, is also 1,577 cycles per pixel
+(route-06-signoff, 8a217c5, as in route-01), against the specification's
+limit of 1,600. The same long run at commit 17e631d, whose RTL has the
+second level of clock gates (d9a1175), takes the same 1,211,018 cycles, so
+the gating adds no cycle.
 
 Open items and known weaknesses
 -------------------------------
 
-The block is not signed off. These items stand open in run route-04-signoff
-(route-04's detailed route without the timing ECO) and are expected to change
-in the final run:
+The block is not signed off. Route-06-signoff ended in SIGNOFF FAIL, with
+the ``slack`` and ``clocks`` checks failed and ``electrical`` and
+``rebuilt`` open. These items are left (route-06-signoff, 8a217c5):
 
-================================ =============================================
-item                             figure (route-04-signoff)
-================================ =============================================
-setup inside the block at SS     -6.5 ps at 6 endpoints
-hold at FF                       -17.5 ps at 334 endpoints, SRAM write data
-                                 into g_memory[1] worst
-hold at TT                       -11.0 ps at 10 endpoints
-hold at SS                       -12.4 ps at 2 endpoints (``scan_in[7]``)
-clock slew at TT                 186 ps against 60 ps at 34 pins
-signal slew                      0.377 ns against 0.32 ns at 2 pins
-proof against the RTL            2,399 of 13,914 registers not proved
-hand-off views                   not yet rebuilt from route-04: the SS
-                                 model's session loses the tree builder's
-                                 cloned clock gate in its SPEF
-================================ =============================================
+================================ ==================================================
+item                             figure (route-06-signoff)
+================================ ==================================================
+hold at FF, both modes           -2.8 ps at 2 of 29,994 endpoints, the SRAM data
+                                 inputs ``wd_in[177]`` and ``wd_in[247]`` of
+                                 ``g_memory[1]`` (an estimate)
+port registers off the register  62.7 ps at SS against 50 ps at 14 of 444 port
+mean                             registers, ``u_halo/pin_words_q[2]`` worst
+clock slew at TT                 71.6 ps against 60 ps at 11 of 13,814 clock pins
+signal slew, both modes          2 pins over 0.32 ns at SS,
+                                 ``g_memory[5].u_memory/_2081_/A1`` (0.340 ns)
+                                 and ``g_memory[6].u_memory/_1879_/A``
+                                 (0.336 ns), the latter alone at TT and FF
+                                 (0.337 and 0.338 ns)
+hand-off views                   ``handoff/`` holds route-01's views
+================================ ==================================================
 
-Closed since route-01: the port registers' skew, the port buffers, the M4
-spacing violations at the SRAM pins and both power ratios
-(route-04-signoff).
+A touch-up ECO stage (flow/scripts/touch.tcl, ``make touch``, run route-07)
+is meant to mend them on the ECO's routed database and route the whole block
+again. It had not been through sign-off when this was written.
 
-Known weaknesses of the views:
+Closed since route-04-signoff: setup at SS (+13.7 ps), hold at SS and TT and
+the proof against the RTL. The port registers' offset passed there and fails
+now.
+
+Known weaknesses:
 
 - In route-01's models, which are still those in ``handoff/``, the ports
   that meet logic with no buffer have a large pin capacitance
   (``corr_valid`` 14.9 fF against about 0.6 fF for a buffered port), which
-  loads the top's drivers. Every port has a buffer since route-02.
+  loads the top's drivers. Every port has a buffer since route-02, and
+  route-06-signoff finds no port without one.
+- The SRAM clocks lead the register mean by 63.7 to 161.9 ps at SS,
+  against the plan's 35 ps (route-06-signoff).
+- The port registers lie up to 62.7 ps from the register mean at SS, worst
+  at ``u_halo``, because global route's rebalancing raised the mean
+  (route-06-signoff).
+- The clock slew misses sit on one leaf net in ``u_mac_array``
+  ``lane_slice[3]``, whose BUFx12f is 26 to 40 um from its 15 registers
+  (route-06-signoff).
 - The IR drop figure assumes the grid is fed over every M9 strap. The real
   bumps of the accelerator will give a larger drop.
 - The SRAM view is one typical table used at every corner, so every figure

@@ -24,3 +24,4 @@ route-05-cts,2026-12-24,9c6fe2a,clock tree,-2.1,-13.6,-3.1,-,-,-,-
 route-06-grt,2026-12-25,6c95d62,global route,-10.2,-10.2,-35.9,0,-,-,-
 route-06,2026-12-25,6c95d62,detailed route (extracted),-18.0,-44.7,-30.3,-,0,-,-
 route-06-eco,2026-12-25,dfb8245,ECO repair and full route (extracted),14.5,0.0,-2.8,-,0,-,-
+route-06-signoff,2026-12-25,8a217c5,sign-off after the ECO (GDS),13.7,0.0,-2.8,-,0,15196.2,117426
