@@ -28,7 +28,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn scan place check-place cts route eco touch final gds report-clock report-final signoff bench synth-trials clean FORCE
+.PHONY: all synth floorplan pdn scan place check-place cts route eco touch vt final gds report-clock report-final signoff bench synth-trials clean FORCE
 all: place
 
 # Stamps hold a hash of each stage's inputs and change only with it
@@ -74,8 +74,11 @@ $(STAMPS)/touch_route: $(STAMPS)/touch_repair FORCE
 $(STAMPS)/touch: $(STAMPS)/touch_route FORCE
 	@$(STAMP) $@ $(STAMPS)/touch_route NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco_common.tcl \
 	  flow/scripts/touch_report.tcl constraints/heron_gru_func.sdc
-$(STAMPS)/final: $(STAMPS)/touch FORCE
-	@$(STAMP) $@ $(STAMPS)/touch $(ROUTE_COMMON) flow/scripts/finish.tcl
+$(STAMPS)/vt: $(STAMPS)/touch FORCE
+	@$(STAMP) $@ $(STAMPS)/touch NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/eco_common.tcl \
+	  flow/scripts/vt.tcl constraints/heron_gru_func.sdc
+$(STAMPS)/final: $(STAMPS)/vt FORCE
+	@$(STAMP) $@ $(STAMPS)/vt $(ROUTE_COMMON) flow/scripts/finish.tcl
 $(STAMPS)/gds: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $(STAMPS)/final flow/scripts/gds.sh
 
@@ -147,7 +150,13 @@ $(FLOW)/7_4_touch.odb: $(STAMPS)/touch $(FLOW)/7_4_2_touch_route.odb
 	$(RUN) $(LOGS)/7_4_3_touch_report.log flow/scripts/touch_report.tcl || { rm -f $@; exit 1; }
 
 final: $(FLOW)/final.odb
-$(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_4_touch.odb
+# Threshold-voltage swaps for the last few ps: no cell moves and no wire
+# changes, so nothing is routed again (run route-07)
+vt: $(FLOW)/7_5_vt.odb
+$(FLOW)/7_5_vt.odb: $(STAMPS)/vt $(FLOW)/7_4_touch.odb
+	$(RUN) $(LOGS)/7_5_vt.log flow/scripts/vt.tcl || { rm -f $@; exit 1; }
+
+$(FLOW)/final.odb: $(STAMPS)/final $(FLOW)/7_5_vt.odb
 	$(RUN) $(LOGS)/8_finish.log flow/scripts/finish.tcl
 
 gds: $(FLOW)/final.gds

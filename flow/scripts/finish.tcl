@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 source flow/settings_route.tcl
-read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_4_touch.odb"}]
+read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_5_vt.odb"}]
 
 # The placer fills a gap only with a filler of its neighbours' threshold
 # voltage (DPL-0050), so each filler master is taken in every flavour in use
