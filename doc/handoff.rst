@@ -11,13 +11,14 @@ Integrating sixteen Heron-GRU blocks. This guide gives what an integrator
 needs beyond them: the views, the pins, the timing at the ports, clock,
 reset, scan, power, and what the timing models can and cannot be used for.
 
-The figures come from run route-06-signoff, the latest full sign-off run,
-which took run route-06's timing-ECO route through fill, GDS and sign-off at
-commit 8a217c5 (runs/route-06-signoff.rst). A figure that this run did not
-measure again is kept with the older run that gave it, mostly route-01 at
-commit d8fa22d, the first full run to GDS. The block is not signed off (see
-Open items). The views in ``handoff/`` are still route-01's, and they will be
-written again from the signed-off database.
+The figures come from run route-07-signoff, the latest full sign-off run,
+at commit c0ef22b. It signed off the database of run route-07, which took
+route-06's timing-ECO database through a touch-up ECO that routes the whole
+block again and a threshold-voltage stage, then fill and GDS
+(runs/route-07.rst). A figure that this run did not measure again is kept
+with the older run that gave it, mostly route-01 at commit d8fa22d, the first
+full run to GDS. The block is not signed off (see Open items). The views in
+``handoff/`` are route-07's (runs/views-02.rst).
 
 Views
 -----
@@ -27,10 +28,9 @@ Views
 reads into ``handoff/``. The manifest there names the database by its
 SHA-256 and gives the size and hash of every view, so a view can always be
 traced to its layout. Sign-off compares the committed views with a fresh
-build (its ``rebuilt`` check) and fails when they differ. In route-06-signoff
-that check is open, because ``handoff/`` holds route-01's views. Route-06's
-views were built beside its sign-off run but not committed, because the
-touch-up ECO changes the database again.
+build (its ``rebuilt`` check) and fails when they differ. The views now in
+``handoff/`` were written from route-07's database and committed at c0ef22b,
+and route-07-signoff's ``rebuilt`` check passes on all six of them.
 
 ============================== ====================================================
 view                           use
@@ -42,7 +42,7 @@ view                           use
 ``heron_gru_shift.sdc``        the block's constraints in scan shift
 ``heron_gru.v``                netlist without supplies, for simulation and STA
 ``heron_gru_pwr.v``            netlist with ``VDD`` and ``VSS``, in the build only
-``heron_gru.gds``              layout, in the build only (218 MB in route-01)
+``heron_gru.gds``              layout, in the build only (220 MB in route-07)
 ``heron_gru_SS.spef``,         parasitics of the routed block, in the build only
 ``heron_gru_FF.spef``
 ============================== ====================================================
@@ -62,8 +62,9 @@ The abstract is of class BLOCK with its origin at the lower left corner.
 Every signal pin is a single rectangle 0.5 um deep at the die edge, M5 on the
 north and south edges and M6 on the west and east edges, as in the floorplan.
 Positions are the pin centres along the edge, measured from the lower left
-corner. The positions and the straps below are read from route-01's
-abstract in ``handoff/`` and were not measured again in route-06-signoff.
+corner. The positions and the straps below were read from route-01's
+abstract and were not listed again. Route-07's abstract in ``handoff/``
+matched its database pin by pin and strap by strap (run views-02).
 
 ======= ===== ================================ ==================== =========
 edge    layer pins                             position (um)        pitch (um)
@@ -101,48 +102,49 @@ Clock
 -----
 
 ``clk`` enters on the south edge and drives a buffered tree with 245 clock
-gates (route-06-signoff, 8a217c5). The port budgets count from the mean
+gates (route-07-signoff, c0ef22b). The port budgets count from the mean
 clock arrival at the block's registers, so the top's clock tree must deliver
 ``clk`` to the pin earlier than to its own registers by that insertion.
 
-Clock arrival from the ``clk`` pin (route-06-signoff, 8a217c5, extracted
+Clock arrival from the ``clk`` pin (route-07-signoff, c0ef22b, extracted
 parasitics, clock propagated through the tree):
 
 ================================= ============== ============== ==============
 figure (ps)                       SS             TT             FF
 ================================= ============== ============== ==============
-all 13,814 registers, mean        561.8          403.8          314.5
-all registers, min to max         460.3 to 617.9 332.0 to 462.9 260.0 to 373.0
-all registers, skew (max - min)   157.6          130.8          112.9
-444 port registers, mean          566.7          410.8          321.7
-444 port registers, min to max    499.0 to 598.9 357.0 to 443.8 276.4 to 356.1
-port register furthest from mean  62.7           46.9           41.6
+all 13,814 registers, mean        560.1          402.5          313.3
+all registers, min to max         460.9 to 615.5 332.6 to 461.0 260.5 to 371.4
+all registers, skew (max - min)   154.6          128.5          110.9
+444 port registers, mean          565.8          410.0          321.1
+444 port registers, min to max    519.7 to 596.1 371.7 to 441.7 287.3 to 354.3
+port register furthest from mean  40.4           39.2           40.9
 ================================= ============== ============== ==============
 
 The models give the insertion as the clock pin's minimum and maximum clock
-tree path, for an ideal edge at the pin. In route-01's models, still those
-in ``handoff/``, it is 243.5 to 501.4 ps at SS and 156.1 to 334.0 ps at FF,
-for a register mean of 437.8 ps at SS. In route-01 the driving cell of the
-constraints (BUFx2 into the 17 fF clock pin) added 55 ps and a 138 ps edge
-at the pin at SS, and the tree was about 18 ps slower behind that edge.
-None of these was measured again. The models assume a sharp edge at the
+tree path, for an ideal edge at the pin. In route-01's models it was 243.5
+to 501.4 ps at SS and 156.1 to 334.0 ps at FF, for a register mean of
+437.8 ps at SS. In route-01 the driving cell of the constraints (BUFx2 into
+the 17 fF clock pin) added 55 ps and a 138 ps edge at the pin at SS, and the
+tree was about 18 ps slower behind that edge. None of these was measured
+again, nor read from route-07's models in ``handoff/``. The models assume a sharp edge at the
 pin, so the top should drive ``clk`` with a strong buffer close to the pin.
 
 The SRAM clock pins are hung on the tree ahead of the registers, so that the
 SRAMs' 50 ps hold on their inputs is met without hold buffers. Their lead
-over the register mean (route-06-signoff, 8a217c5):
+over the register mean (route-07-signoff, c0ef22b):
 
 ========== ====== ====== ====== ====== ====== ====== ====== ======
 lead (ps)  H0     H1     H2     F0     F1     F2     A      G
 ========== ====== ====== ====== ====== ====== ====== ====== ======
-SS         161.9  72.0   128.0  96.1   63.7   92.4   85.1   113.2
-TT         108.7  45.2   88.6   66.0   44.2   49.6   49.2   81.0
-FF         77.5   30.6   66.4   48.8   33.4   26.3   29.2   62.3
+SS         163.0  69.7   126.3  97.0   63.4   93.1   85.9   111.6
+TT         109.9  43.4   87.2   66.7   43.9   50.1   49.7   79.6
+FF         78.9   29.0   65.2   49.4   33.1   26.7   29.5   61.1
 ========== ====== ====== ====== ====== ====== ====== ====== ======
 
 The plan sets the lead at 35 ps at FF. Global route's rebalancing raised the
 register mean by about 57 ps and left the SRAM clocks where they were (run
-route-06), so the leads now range from 26.3 to 77.5 ps at FF.
+route-06), so the leads range from 26.7 to 78.9 ps at FF in
+route-07-signoff.
 
 Port timing
 -----------
@@ -169,15 +171,18 @@ all functional ports               0 to 400      0 to 400        shift
 ================================== ============= =============== ========
 
 On the flat timing against these budgets every port meets setup and hold
-at every corner (route-06-signoff, 8a217c5). The block's worst setup path at
-SS is an input, ``wt_data[14]``, with 13.7 ps of slack.
+at every corner (route-07-signoff, c0ef22b). The block's worst setup path at
+SS is internal, in ``u_mac_array/lane_slice[3]``, with 12.6 ps of slack,
+and the worst output at SS (``halo_out_data[8]``) has 74.7 ps. At TT the
+worst setup path is an input, ``wt_data[14]``, with 126.0 ps.
 
 Read from the pin, route-01's models give these ranges over each group
-(route-01, d8fa22d). They were not measured again, because the views were
-not rebuilt. Setup and hold are counted from the clock edge at the ``clk``
-pin, and clock-to-output is at 10 fF. A negative setup means that data may
-arrive after the edge at the pin, because the registers saw the clock some
-440 ps later in route-01.
+(route-01, d8fa22d). They were not read again from route-07's models, which
+differ from the flat timing as given in Limits of use of the timing models.
+Setup and hold are counted from the clock edge at the ``clk`` pin, and
+clock-to-output is at 10 fF. A negative setup means that data may arrive
+after the edge at the pin, because the registers saw the clock some 440 ps
+later in route-01.
 
 =================== ================== ================== ================== ==================
 ports               setup SS (ps)      hold SS (ps)       setup FF (ps)      hold FF (ps)
@@ -209,7 +214,8 @@ outputs             clock-to-output SS (ps)    clock-to-output FF (ps)
 
 In a top-level session that clocks the block and its neighbours' registers
 from one ideal net, the weight input misses hold by 183 ps at SS, because its
-241 ps hold counts from the pin (run views-01). That is the block's insertion
+241 ps hold counts from the pin (run views-01, route-01's models, not
+measured again). That is the block's insertion
 showing, and it goes once the top's tree delivers ``clk`` to the pin early by
 the insertion, as above.
 
@@ -253,7 +259,7 @@ Scan
 ----
 
 Every flop except the SRAM contents is on one of 8 chains. In
-route-06-signoff (8a217c5) the 13,814 scan flops give 1,726 flops on chains
+route-07-signoff (c0ef22b) the 13,814 scan flops give 1,726 flops on chains
 0 and 4 and 1,727 on each of the other six. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. The flops are split into eight stripes of equal count
 from west to east, and each chain runs north through the west half of its
@@ -270,7 +276,7 @@ mode's period. ``scan_en`` also opens every clock gate through its test
 enable. Capture is an ordinary functional cycle with ``scan_en`` low, timed
 by the functional constraints. To leave shift mode, lower ``scan_en`` and
 apply a reset before functional use, because shifting leaves every register
-in an arbitrary state. In route-06-signoff the trace and the shift of all
+in an arbitrary state. In route-07-signoff the trace and the shift of all
 8 chains through the final netlist passed.
 
 Power and IR drop
@@ -285,31 +291,31 @@ to 202,879 ns (full array use), partial load from 202,879 to 232,879 ns
 traces each window in 4 spans, 4,800 cycles in all, with 100 % of the pins
 annotated. The SRAMs are left out, and every figure is an estimate, because
 the abstract SRAM model shapes the activity. The groups give dynamic power,
-and the leakage is that of all cells (route-06-signoff, 8a217c5):
+and the leakage is that of all cells (route-07-signoff, c0ef22b):
 
 ============================== ========= ========= =========
 figure (mW)                    full      partial   idle
 ============================== ========= ========= =========
-standard cells                 19.935    8.895     2.697
-clock                          5.118     2.767     1.699
-clock above the gates          1.889     1.524     1.338
-clock below the gates          3.216     1.229     0.346
+standard cells                 19.963    8.909     2.704
+clock                          5.130     2.775     1.704
+clock above the gates          1.894     1.529     1.344
+clock below the gates          3.223     1.232     0.346
 gated registers                5.340     2.164     0.342
 free-clock registers           0.424     0.406     0.375
-combinational                  8.930     3.432     0.122
-leakage                        0.139     0.141     0.176
+combinational                  8.945     3.439     0.122
+leakage                        0.140     0.141     0.177
 ============================== ========= ========= =========
 
 Idle is 13.5 % and partial load 44.6 % of full load, against limits of 15 %
-and 45 % (route-06-signoff). 298 of 13,814 registers run on the free clock.
+and 45 % (route-07-signoff). 298 of 13,814 registers run on the free clock.
 The figures per window of route-01, before the second level of clock gates,
 were 19.28, 9.85 and 4.23 mW.
 
-Over the whole workload the sign-off power check gives 77.1 mW, of which
+Over the whole workload the sign-off power check gives 77.2 mW, of which
 55.1 mW is in the SRAMs (on the abstract model alone), 6.2 mW in the clock
-network and 1.2 mW leakage (route-06-signoff, estimates). The static IR drop
-at that power, with the grid fed over all its M9 straps, is 0.68 % (4.77 mV)
-on ``VDD`` and 0.66 % (4.62 mV) on ``VSS`` (route-06-signoff, estimates).
+network and 1.2 mW leakage (route-07-signoff, estimates). The static IR drop
+at that power, with the grid fed over all its M9 straps, is 0.68 % (4.74 mV)
+on ``VDD`` and 0.66 % (4.61 mV) on ``VSS`` (route-07-signoff, estimates).
 The drop per window and with the accelerator's real feed points has not been
 measured. Leakage at SS was about 7 times that at TT (route-01, not measured
 again).
@@ -317,8 +323,9 @@ again).
 Limits of use of the timing models
 ----------------------------------
 
-These figures are those of route-01's models in ``handoff/``, not measured
-again.
+The models in ``handoff/`` are route-07's. Their comparison with the flat
+timing of route-07's database comes from run views-02. The other figures
+were read from route-01's models and not measured again.
 
 - The models cover the functional mode alone. ``scan_en`` was held at 0 when
   they were written, so it has no arc, and scan shift must be timed on the
@@ -327,16 +334,17 @@ again.
   on the SRAMs). Derate the ``heron_gru`` instance by 1.0 at the top, or the
   block is derated twice. Clock uncertainty is not included.
 - Setup and hold are single numbers, for a sharp edge at the input pin and
-  at the clock pin. Behind a BUFx2, the block's setup is 30 to 84 ps larger
-  at SS than the model's (``corr_valid`` worst, route-01, d8fa22d).
+  at the clock pin. Behind a BUFx2, the block's setup is 37 to 84 ps larger
+  at SS than the model's (run views-02).
 - Against the flat timing of the same layout, the models' setup and hold at
-  the inputs are both 21 to 37 ps smaller at SS (13 to 25 ps at FF), and the
-  outputs lie within 28 ps (run views-01). Until that offset is explained,
-  add 40 ps to every setup and hold of the models at the top.
+  the inputs are 28 to 45 ps smaller at SS and 16 to 26 ps smaller at FF,
+  and the outputs' clock-to-output at SS is 14 to 28 ps smaller (run
+  views-02). Until that offset is explained, add 45 ps to every setup and
+  hold of the SS model and 40 ps to those of the FF model at the top.
 - Each output has one clock-to-output table, from the latest path, and it is
-  used for hold at the top too. The earliest path is up to 115 ps shorter at
-  SS and 54 ps at FF (``scan_out[6]``, route-01, d8fa22d), so hold checks on
-  the block's outputs are optimistic by that much.
+  used for hold at the top too. The earliest path is up to 113.4 ps shorter
+  at SS (``halo_out_data[8]``) and 61.3 ps at FF (run views-02), so hold
+  checks on the block's outputs are optimistic by that much.
 - The pins carry no slew or capacitance limits. Drive each input no weaker
   than a BUFx2 and load each output with at most 10 fF of outside load, as
   the block was closed.
@@ -357,7 +365,7 @@ tile's 768 pixels. The array alone needs 1,196,544 cycles per iteration at
 full weight rate (1,558 per pixel), so loading, unloading and stalls add
 1.2 %. The workload's own figure, measured between the starts of two
 iterations of a 32 x 4 tile, is also 1,577 cycles per pixel
-(route-06-signoff, 8a217c5, as in route-01), against the specification's
+(route-07-signoff, c0ef22b, as in route-01), against the specification's
 limit of 1,600. The same long run at commit 17e631d, whose RTL has the
 second level of clock gates (d9a1175), takes the same 1,211,018 cycles, so
 the gating adds no cycle.
@@ -365,50 +373,55 @@ the gating adds no cycle.
 Open items and known weaknesses
 -------------------------------
 
-The block is not signed off. Route-06-signoff ended in SIGNOFF FAIL, with
-the ``slack`` and ``clocks`` checks failed and ``electrical`` and
-``rebuilt`` open. These items are left (route-06-signoff, 8a217c5):
+The block is not signed off. Route-07-signoff (c0ef22b) ended in SIGNOFF
+OPEN, with 28 checks passed and ``slack`` open. Its one open item, also the
+one row of ``signoff/pending``, is hold at FF:
 
 ================================ ==================================================
-item                             figure (route-06-signoff)
+item                             figure (route-07-signoff)
 ================================ ==================================================
-hold at FF, both modes           -2.8 ps at 2 of 29,994 endpoints, the SRAM data
-                                 inputs ``wd_in[177]`` and ``wd_in[247]`` of
-                                 ``g_memory[1]`` (an estimate)
-port registers off the register  62.7 ps at SS against 50 ps at 14 of 444 port
-mean                             registers, ``u_halo/pin_words_q[2]`` worst
-clock slew at TT                 71.6 ps against 60 ps at 11 of 13,814 clock pins
-signal slew, both modes          2 pins over 0.32 ns at SS,
-                                 ``g_memory[5].u_memory/_2081_/A1`` (0.340 ns)
-                                 and ``g_memory[6].u_memory/_1879_/A``
-                                 (0.336 ns), the latter alone at TT and FF
-                                 (0.337 and 0.338 ns)
-hand-off views                   ``handoff/`` holds route-01's views
+hold at FF, both modes           -3.1 ps at 3 of 29,994 endpoints, the SI pin of
+                                 ``g_memory[6].u_memory/write_data_q[184]``
+                                 (from ``g_memory[4]``'s ``write_data_q[233]``)
+                                 and the SI pin of
+                                 ``u_mac_array/lane_slice[3].weights[0][1]`` and
+                                 D pin of ``weights[0][4]`` (from
+                                 ``u_weight_fifo/head_data``)
 ================================ ==================================================
 
-A touch-up ECO stage (flow/scripts/touch.tcl, ``make touch``, run route-07)
-is meant to mend them on the ECO's routed database and route the whole block
-again. It had not been through sign-off when this was written.
+These paths had +10 ps at the touch-up's repair, and its full route took
+them to -3.1 ps (run route-07). Their cells are RVT already, and the
+threshold-voltage stage cannot slow them further. Mending them needs another
+repair and full route, about 1 h 45 min with its report.
 
-Closed since route-04-signoff: setup at SS (+13.7 ps), hold at SS and TT and
-the proof against the RTL. The port registers' offset passed there and fails
-now.
+The items that route-06-signoff left have closed:
+
+================================ ================== ========================
+check                            route-06-signoff   route-07-signoff
+================================ ================== ========================
+port registers off the mean, SS  62.7 ps            40.4 ps (limit 50)
+clock slew at TT                 71.6 ps            43.3 ps (limit 60)
+signal slew, worst pin at SS     0.340 ns           0.307 ns (limit 0.32)
+setup at SS                      +13.7 ps           +12.6 ps
+hand-off views (``rebuilt``)     route-01's         route-07's, 6 of 6 pass
+================================ ================== ========================
+
+Setup passed in both runs. In route-07 the touch-up's route took it to
+-25.0 ps and the threshold-voltage stage brought it back. Hold at SS and TT
+is met (+10.9 and +5.5 ps), and the proof against the RTL passes.
 
 Known weaknesses:
 
-- In route-01's models, which are still those in ``handoff/``, the ports
-  that meet logic with no buffer have a large pin capacitance
-  (``corr_valid`` 14.9 fF against about 0.6 fF for a buffered port), which
-  loads the top's drivers. Every port has a buffer since route-02, and
-  route-06-signoff finds no port without one.
-- The SRAM clocks lead the register mean by 63.7 to 161.9 ps at SS,
-  against the plan's 35 ps (route-06-signoff).
-- The port registers lie up to 62.7 ps from the register mean at SS, worst
-  at ``u_halo``, because global route's rebalancing raised the mean
-  (route-06-signoff).
-- The clock slew misses sit on one leaf net in ``u_mac_array``
-  ``lane_slice[3]``, whose BUFx12f is 26 to 40 um from its 15 registers
-  (route-06-signoff).
+- The SS model misses our 40 ps tolerance against the flat timing at 4
+  input arcs, worst ``feat_valid`` setup at -44.7 ps (run views-02). The
+  cause of the offset at the inputs is not traced, so the SS model's input
+  window is up to 45 ps narrower than the layout's. The FF model, the
+  abstract and the top-level wrapper pass.
+- The SRAM clocks lead the register mean by 63.4 to 163.0 ps at SS,
+  against the plan's 35 ps (route-07-signoff).
+- The port registers lie up to 40.4 ps from the register mean at SS, worst
+  at ``u_halo``. That is within sign-off's 50 ps, but 56 of the 444 lie
+  beyond the layout report's own limit of 30 ps (route-07-signoff).
 - The IR drop figure assumes the grid is fed over every M9 strap. The real
   bumps of the accelerator will give a larger drop.
 - The SRAM view is one typical table used at every corner, so every figure

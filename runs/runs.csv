@@ -25,3 +25,6 @@ route-06-grt,2026-12-25,6c95d62,global route,-10.2,-10.2,-35.9,0,-,-,-
 route-06,2026-12-25,6c95d62,detailed route (extracted),-18.0,-44.7,-30.3,-,0,-,-
 route-06-eco,2026-12-25,dfb8245,ECO repair and full route (extracted),14.5,0.0,-2.8,-,0,-,-
 route-06-signoff,2026-12-25,8a217c5,sign-off after the ECO (GDS),13.7,0.0,-2.8,-,0,15196.2,117426
+route-07,2026-12-25,7bb5f8a,touch-up ECO and full route (extracted),-25.0,-928.5,-3.1,-,0,-,-
+route-07-vt,2026-12-25,764fd87,Vt stage (extracted),12.6,0.0,-3.1,-,0,-,-
+route-07-signoff,2026-12-25,c0ef22b,sign-off after the touch-up and Vt stages (GDS),12.6,0.0,-3.1,-,0,15217.6,117717
