@@ -37,19 +37,34 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # The master of another flavour, or "" where there is none or it is not
-# to be used
+# to be used. With placed set, a family that the don't-use list bars only
+# from insertion (the scan flops SDF*, which the scan stage places by odb,
+# and the clock gates ICG*) may change flavour where the cell already is of
+# that family: the swap keeps its function, footprint and pins.
 proc flavour_of {master} {
   if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> vt]} { return "" }
   return $vt
 }
-proc other_flavour {master vt} {
+proc other_flavour {master vt {placed 0}} {
   global dont_use
   set name [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$vt]
   if {$name eq $master || [get_lib_cells -quiet $name] eq ""} { return "" }
   foreach pattern $dont_use {
+    if {$placed && [string match $pattern $master]} continue
     if {[string match $pattern $name]} { return "" }
   }
   return $name
+}
+
+# Worst setup slack at any data pin of a cell: a register's own setup at
+# D and SI changes with its flavour too
+proc cell_setup_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
 }
 
 # Output pins of the cells on an endpoint's worst path
@@ -111,7 +126,9 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
 }
 
 # Hold: cells on each short path go to RVT, the kit's slowest flavour, where
-# their pins keep setup. The flavours are R, L and SL (regular, low and
+# their pins keep setup; launch registers too (run route-07-signoff's last
+# three hold misses start at LVT scan flops whose path has only RVT buffers
+# left). The flavours are R, L and SL (regular, low and
 # super-low threshold), each faster than the one before.
 for {set round 0} {$round < $vt_hold_rounds} {incr round} {
   set ends [worst_endpoints min {SS TT FF} $vt_hold_target]
@@ -121,8 +138,8 @@ for {set round 0} {$round < $vt_hold_rounds} {incr round} {
     lassign $worst corner slack
     dict for {cell pin} [path_cells [get_pins $name] min $corner] {
       set master [get_property [get_cells $cell] ref_name]
-      set slower [other_flavour $master R]
-      if {$slower eq "" || [get_property [get_pins $pin] slack_max] < $vt_keep_setup} continue
+      set slower [other_flavour $master R 1]
+      if {$slower eq "" || [cell_setup_slack [get_cells $cell]] < $vt_keep_setup} continue
       if {[catch {replace_cell [get_cells $cell] $slower} message]} {
         puts "vt: $cell kept as $master: $message"
         continue
