@@ -28,3 +28,5 @@ route-06-signoff,2026-12-25,8a217c5,sign-off after the ECO (GDS),13.7,0.0,-2.8,-
 route-07,2026-12-25,7bb5f8a,touch-up ECO and full route (extracted),-25.0,-928.5,-3.1,-,0,-,-
 route-07-vt,2026-12-25,764fd87,Vt stage (extracted),12.6,0.0,-3.1,-,0,-,-
 route-07-signoff,2026-12-25,c0ef22b,sign-off after the touch-up and Vt stages (GDS),12.6,0.0,-3.1,-,0,15217.6,117717
+route-07b,2026-12-25,de1a3d7,Vt stage with scan flops (extracted),12.6,0.0,2.1,-,0,-,-
+route-07b-signoff,2026-12-25,de1a3d7,sign-off after the second Vt stage (GDS): SIGNOFF PASS,12.6,0.0,2.1,-,0,15217.6,117717

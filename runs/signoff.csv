@@ -11,9 +11,9 @@ heron_gru,core_area_um2,63665.7
 heron_gru,die_area_um2,66363.7
 heron_gru,excepted_endpoints,0
 heron_gru,exceptions,2
-heron_gru,hold_slack_ns,-0.003125
+heron_gru,hold_slack_ns,0.002096
 heron_gru,period_ns,1
-heron_gru,power_mw,77.1719
+heron_gru,power_mw,77.1714
 heron_gru,setup_slack_ns,0.012573
 heron_gru,synth_cells,95962
 heron_gru,timed_endpoints,60272
