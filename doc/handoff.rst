@@ -11,14 +11,15 @@ Integrating sixteen Heron-GRU blocks. This guide gives what an integrator
 needs beyond them: the views, the pins, the timing at the ports, clock,
 reset, scan, power, and what the timing models can and cannot be used for.
 
-The figures come from run route-07-signoff, the latest full sign-off run,
-at commit c0ef22b. It signed off the database of run route-07, which took
+The figures come from run route-07b-signoff, the sign-off run that passed,
+at commit de1a3d7. It signed off the database of run route-07, which took
 route-06's timing-ECO database through a touch-up ECO that routes the whole
 block again and a threshold-voltage stage, then fill and GDS
-(runs/route-07.rst). A figure that this run did not measure again is kept
-with the older run that gave it, mostly route-01 at commit d8fa22d, the first
-full run to GDS. The block is not signed off (see Open items). The views in
-``handoff/`` are route-07's (runs/views-02.rst).
+(runs/route-07.rst), with the threshold-voltage stage run again so that it
+may slow placed scan flops (runs/route-07b-signoff.rst). A figure that this
+run did not measure again is kept with the older run that gave it, mostly
+route-01 at commit d8fa22d, the first full run to GDS. The views in
+``handoff/`` are route-07b's (runs/views-03.rst).
 
 Views
 -----
@@ -29,8 +30,9 @@ reads into ``handoff/``. The manifest there names the database by its
 SHA-256 and gives the size and hash of every view, so a view can always be
 traced to its layout. Sign-off compares the committed views with a fresh
 build (its ``rebuilt`` check) and fails when they differ. The views now in
-``handoff/`` were written from route-07's database and committed at c0ef22b,
-and route-07-signoff's ``rebuilt`` check passes on all six of them.
+``handoff/`` were written from route-07b's signed-off database, with the
+timing models derated as described in Limits of use of the timing models
+(run views-03).
 
 ============================== ====================================================
 view                           use
@@ -48,8 +50,9 @@ view                           use
 ============================== ====================================================
 
 Each model is written in an OpenROAD session that has only its own corner's
-Liberty loaded, from the functional constraints without driving cells, so
-that its arcs start at the pins. Both netlists leave out fill and well taps,
+Liberty loaded, from the functional constraints without driving cells and
+output loads, so that its arcs start at the pins and the top's own loads
+replace the block's 10 fF. Both netlists leave out fill and well taps,
 which hold no devices. The two SDC files are written by the timer from the
 project's constraints, so they read without the sign-off tool's Tcl
 procedures that the constraints source. They name the port budgets'
@@ -63,8 +66,8 @@ Every signal pin is a single rectangle 0.5 um deep at the die edge, M5 on the
 north and south edges and M6 on the west and east edges, as in the floorplan.
 Positions are the pin centres along the edge, measured from the lower left
 corner. The positions and the straps below were read from route-01's
-abstract and were not listed again. Route-07's abstract in ``handoff/``
-matched its database pin by pin and strap by strap (run views-02).
+abstract and were not listed again. The abstract in ``handoff/`` matched
+route-07b's database pin by pin and strap by strap (run views-03).
 
 ======= ===== ================================ ==================== =========
 edge    layer pins                             position (um)        pitch (um)
@@ -102,11 +105,11 @@ Clock
 -----
 
 ``clk`` enters on the south edge and drives a buffered tree with 245 clock
-gates (route-07-signoff, c0ef22b). The port budgets count from the mean
+gates (route-07b-signoff, de1a3d7). The port budgets count from the mean
 clock arrival at the block's registers, so the top's clock tree must deliver
 ``clk`` to the pin earlier than to its own registers by that insertion.
 
-Clock arrival from the ``clk`` pin (route-07-signoff, c0ef22b, extracted
+Clock arrival from the ``clk`` pin (route-07b-signoff, de1a3d7, extracted
 parasitics, clock propagated through the tree):
 
 ================================= ============== ============== ==============
@@ -126,12 +129,12 @@ to 501.4 ps at SS and 156.1 to 334.0 ps at FF, for a register mean of
 437.8 ps at SS. In route-01 the driving cell of the constraints (BUFx2 into
 the 17 fF clock pin) added 55 ps and a 138 ps edge at the pin at SS, and the
 tree was about 18 ps slower behind that edge. None of these was measured
-again, nor read from route-07's models in ``handoff/``. The models assume a sharp edge at the
+again. The models assume a sharp edge at the
 pin, so the top should drive ``clk`` with a strong buffer close to the pin.
 
 The SRAM clock pins are hung on the tree ahead of the registers, so that the
 SRAMs' 50 ps hold on their inputs is met without hold buffers. Their lead
-over the register mean (route-07-signoff, c0ef22b):
+over the register mean (route-07b-signoff, de1a3d7):
 
 ========== ====== ====== ====== ====== ====== ====== ====== ======
 lead (ps)  H0     H1     H2     F0     F1     F2     A      G
@@ -144,7 +147,7 @@ FF         78.9   29.0   65.2   49.4   33.1   26.7   29.5   61.1
 The plan sets the lead at 35 ps at FF. Global route's rebalancing raised the
 register mean by about 57 ps and left the SRAM clocks where they were (run
 route-06), so the leads range from 26.7 to 78.9 ps at FF in
-route-07-signoff.
+route-07b-signoff.
 
 Port timing
 -----------
@@ -171,29 +174,28 @@ all functional ports               0 to 400      0 to 400        shift
 ================================== ============= =============== ========
 
 On the flat timing against these budgets every port meets setup and hold
-at every corner (route-07-signoff, c0ef22b). The block's worst setup path at
+at every corner (route-07b-signoff, de1a3d7). The block's worst setup path at
 SS is internal, in ``u_mac_array/lane_slice[3]``, with 12.6 ps of slack,
 and the worst output at SS (``halo_out_data[8]``) has 74.7 ps. At TT the
 worst setup path is an input, ``wt_data[14]``, with 126.0 ps.
 
-Read from the pin, route-01's models give these ranges over each group
-(route-01, d8fa22d). They were not read again from route-07's models, which
-differ from the flat timing as given in Limits of use of the timing models.
-Setup and hold are counted from the clock edge at the ``clk`` pin, and
-clock-to-output is at 10 fF. A negative setup means that data may arrive
-after the edge at the pin, because the registers saw the clock some 440 ps
-later in route-01.
+Read from the pin, the models in ``handoff/`` give these ranges over each
+group (run views-03, route-07b's database). Setup and hold are counted from
+the clock edge at the ``clk`` pin, and clock-to-output is at 10 fF. A
+negative setup means that data may arrive after the edge at the pin,
+because the registers see the clock some 560 ps later at SS.
 
 =================== ================== ================== ================== ==================
 ports               setup SS (ps)      hold SS (ps)       setup FF (ps)      hold FF (ps)
 =================== ================== ================== ================== ==================
-``wt_`` in          -215 to -167       209 to 250         -170 to -147       166 to 196
-``corr_`` in        -237 to -59        148 to 296         -188 to -73        145 to 221
-``halo_`` in        -233 to -81        203 to 300         -195 to -48        166 to 226
-``feat_`` in        -209 to -11        226 to 286         -150 to -34        160 to 189
-``hid_ready``       -35                269                -37                189
-``rst_n``           -193               238                -147               171
-``scan_in``         -236 to -199       237 to 283         -182 to -146       166 to 209
+``wt_`` in          -283 to -252       376 to 397         -200 to -187       250 to 260
+``corr_`` in        -316 to -80        386 to 432         -204 to -57        253 to 271
+``halo_in_`` in     -262 to -174       341 to 420         -198 to -110       251 to 271
+``halo_out_ready``  -139               403                -84                252
+``feat_`` in        -276 to -27        367 to 401         -195 to -48        246 to 259
+``hid_ready``       -52                391                -29                254
+``rst_n``           -266               388                -188               249
+``scan_in``         -291 to -247       374 to 410         -192 to -175       247 to 258
 =================== ================== ================== ================== ==================
 
 Clock-to-output is read from the same models at 10 fF outside, to which the
@@ -203,13 +205,13 @@ timer adds the pin's own capacitance (the wire inside the block, up to
 =================== ========================== ==========================
 outputs             clock-to-output SS (ps)    clock-to-output FF (ps)
 =================== ========================== ==========================
-``wt_credit``       558                        335
-``corr_ready``      648                        389
-``halo_in_ready``   654                        410
-``halo_out_``       596 to 731                 345 to 467
-``feat_ready``      570                        331
-``hid_``            529 to 634                 314 to 364
-``scan_out``        504 to 603                 309 to 349
+``wt_credit``       689                        402
+``corr_ready``      765                        434
+``halo_in_ready``   684                        385
+``halo_out_``       820 to 932                 466 to 552
+``feat_ready``      747                        423
+``hid_``            701 to 771                 399 to 429
+``scan_out``        695 to 791                 395 to 475
 =================== ========================== ==========================
 
 In a top-level session that clocks the block and its neighbours' registers
@@ -259,7 +261,7 @@ Scan
 ----
 
 Every flop except the SRAM contents is on one of 8 chains. In
-route-07-signoff (c0ef22b) the 13,814 scan flops give 1,726 flops on chains
+route-07b-signoff (de1a3d7) the 13,814 scan flops give 1,726 flops on chains
 0 and 4 and 1,727 on each of the other six. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. The flops are split into eight stripes of equal count
 from west to east, and each chain runs north through the west half of its
@@ -276,7 +278,7 @@ mode's period. ``scan_en`` also opens every clock gate through its test
 enable. Capture is an ordinary functional cycle with ``scan_en`` low, timed
 by the functional constraints. To leave shift mode, lower ``scan_en`` and
 apply a reset before functional use, because shifting leaves every register
-in an arbitrary state. In route-07-signoff the trace and the shift of all
+in an arbitrary state. In route-07b-signoff the trace and the shift of all
 8 chains through the final netlist passed.
 
 Power and IR drop
@@ -291,7 +293,7 @@ to 202,879 ns (full array use), partial load from 202,879 to 232,879 ns
 traces each window in 4 spans, 4,800 cycles in all, with 100 % of the pins
 annotated. The SRAMs are left out, and every figure is an estimate, because
 the abstract SRAM model shapes the activity. The groups give dynamic power,
-and the leakage is that of all cells (route-07-signoff, c0ef22b):
+and the leakage is that of all cells (route-07b-signoff, de1a3d7):
 
 ============================== ========= ========= =========
 figure (mW)                    full      partial   idle
@@ -307,15 +309,15 @@ leakage                        0.140     0.141     0.177
 ============================== ========= ========= =========
 
 Idle is 13.5 % and partial load 44.6 % of full load, against limits of 15 %
-and 45 % (route-07-signoff). 298 of 13,814 registers run on the free clock.
+and 45 % (route-07b-signoff). 298 of 13,814 registers run on the free clock.
 The figures per window of route-01, before the second level of clock gates,
 were 19.28, 9.85 and 4.23 mW.
 
 Over the whole workload the sign-off power check gives 77.2 mW, of which
 55.1 mW is in the SRAMs (on the abstract model alone), 6.2 mW in the clock
-network and 1.2 mW leakage (route-07-signoff, estimates). The static IR drop
+network and 1.2 mW leakage (route-07b-signoff, estimates). The static IR drop
 at that power, with the grid fed over all its M9 straps, is 0.68 % (4.74 mV)
-on ``VDD`` and 0.66 % (4.61 mV) on ``VSS`` (route-07-signoff, estimates).
+on ``VDD`` and 0.66 % (4.61 mV) on ``VSS`` (route-07b-signoff, estimates).
 The drop per window and with the accelerator's real feed points has not been
 measured. Leakage at SS was about 7 times that at TT (route-01, not measured
 again).
@@ -323,35 +325,44 @@ again).
 Limits of use of the timing models
 ----------------------------------
 
-The models in ``handoff/`` are route-07's. Their comparison with the flat
-timing of route-07's database comes from run views-02. The other figures
-were read from route-01's models and not measured again.
+The models in ``handoff/`` are route-07b's. Their comparison with the flat
+timing of the same database and SPEF comes from run views-03. The other
+figures were read from route-01's models and not measured again.
 
 - The models cover the functional mode alone. ``scan_en`` was held at 0 when
   they were written, so it has no arc, and scan shift must be timed on the
   netlist with the SPEF and the shift constraints.
-- Their arcs already carry the block's own derates (5 % early and late, 10 %
-  on the SRAMs). Derate the ``heron_gru`` instance by 1.0 at the top, or the
-  block is derated twice. Clock uncertainty is not included.
+- Their arcs carry the block's own derates (5 % early and late, 10 % on the
+  SRAMs). OpenROAD's ``write_timing_model`` sets the constraints' derates
+  aside, so ``flow/scripts/views.tcl`` takes every setup, hold and
+  clock-to-output value again from the timer with the derates in place and
+  writes it into the model. Without that, the inputs' setup and hold were up
+  to 45 ps optimistic at SS (run views-02). Derate the ``heron_gru``
+  instance by 1.0 at the top, or the block is derated twice. Clock
+  uncertainty is not included.
 - Setup and hold are single numbers, for a sharp edge at the input pin and
-  at the clock pin. Behind a BUFx2, the block's setup is 37 to 84 ps larger
-  at SS than the model's (run views-02).
-- Against the flat timing of the same layout, the models' setup and hold at
-  the inputs are 28 to 45 ps smaller at SS and 16 to 26 ps smaller at FF,
-  and the outputs' clock-to-output at SS is 14 to 28 ps smaller (run
-  views-02). Until that offset is explained, add 45 ps to every setup and
-  hold of the SS model and 40 ps to those of the FF model at the top.
+  at the clock pin. Behind a BUFx2, the block's setup at SS is 5.9 to
+  50.9 ps larger than the model's, and its hold 4.7 to 39.5 ps smaller
+  (run views-03).
+- Against the flat timing of the same layout, setup and hold agree to
+  0.05 ps at SS and FF, and clock-to-output is 0.9 to 6.4 ps below the flat
+  arrival (run views-03). The table's lumped load leaves out the delay of
+  the outside 10 fF through a long output wire. Add 7 ps to each output's
+  clock-to-output at the top for setup.
 - Each output has one clock-to-output table, from the latest path, and it is
-  used for hold at the top too. The earliest path is up to 113.4 ps shorter
-  at SS (``halo_out_data[8]``) and 61.3 ps at FF (run views-02), so hold
-  checks on the block's outputs are optimistic by that much.
+  used for hold at the top too. The earliest path is up to 135.6 ps shorter
+  at SS (``halo_out_data[8]``) and 77.9 ps at FF (``halo_out_data[58]``,
+  run views-03), so hold checks on the block's outputs are optimistic by
+  that much.
+- The derated values hold for the block's own constraints. A change of
+  their derates needs ``make views`` again.
 - The pins carry no slew or capacitance limits. Drive each input no weaker
   than a BUFx2 and load each output with at most 10 fF of outside load, as
   the block was closed.
 - The model's area is the cell and SRAM area. Use the abstract for the
   outline.
-- Internal paths are not in the models. The block's own misses (see Open
-  items) do not show at the top.
+- Internal paths are not in the models. They are met at sign-off, hold at FF
+  by only 2.1 ps (route-07b-signoff).
 
 Throughput
 ----------
@@ -365,7 +376,7 @@ tile's 768 pixels. The array alone needs 1,196,544 cycles per iteration at
 full weight rate (1,558 per pixel), so loading, unloading and stalls add
 1.2 %. The workload's own figure, measured between the starts of two
 iterations of a 32 x 4 tile, is also 1,577 cycles per pixel
-(route-07-signoff, c0ef22b, as in route-01), against the specification's
+(route-07b-signoff, de1a3d7, as in route-01), against the specification's
 limit of 1,600. The same long run at commit 17e631d, whose RTL has the
 second level of clock gates (d9a1175), takes the same 1,211,018 cycles, so
 the gating adds no cycle.
@@ -373,55 +384,39 @@ the gating adds no cycle.
 Open items and known weaknesses
 -------------------------------
 
-The block is not signed off. Route-07-signoff (c0ef22b) ended in SIGNOFF
-OPEN, with 28 checks passed and ``slack`` open. Its one open item, also the
-one row of ``signoff/pending``, is hold at FF:
+Route-07b-signoff (de1a3d7) ended in SIGNOFF PASS, with 29 checks passed and
+an empty ``signoff/pending``. Route-07-signoff had left hold at FF 3.1 ps
+short at 3 endpoints. Their launch registers were LVT scan flops behind RVT
+buffers, and the threshold-voltage stage now slows such flops to RVT where
+their setup allows (8 flops).
 
-================================ ==================================================
-item                             figure (route-07-signoff)
-================================ ==================================================
-hold at FF, both modes           -3.1 ps at 3 of 29,994 endpoints, the SI pin of
-                                 ``g_memory[6].u_memory/write_data_q[184]``
-                                 (from ``g_memory[4]``'s ``write_data_q[233]``)
-                                 and the SI pin of
-                                 ``u_mac_array/lane_slice[3].weights[0][1]`` and
-                                 D pin of ``weights[0][4]`` (from
-                                 ``u_weight_fifo/head_data``)
-================================ ==================================================
+================================ ================== ==================
+check                            route-07-signoff   route-07b-signoff
+================================ ================== ==================
+hold at FF                       -3.1 ps (3)        +2.1 ps
+hold at TT                       +5.5 ps            +7.9 ps
+setup at SS                      +12.6 ps           +12.6 ps
+SS model's worst input offset    44.7 ps            0.0 ps (views-03)
+================================ ================== ==================
 
-These paths had +10 ps at the touch-up's repair, and its full route took
-them to -3.1 ps (run route-07). Their cells are RVT already, and the
-threshold-voltage stage cannot slow them further. Mending them needs another
-repair and full route, about 1 h 45 min with its report.
+Open:
 
-The items that route-06-signoff left have closed:
-
-================================ ================== ========================
-check                            route-06-signoff   route-07-signoff
-================================ ================== ========================
-port registers off the mean, SS  62.7 ps            40.4 ps (limit 50)
-clock slew at TT                 71.6 ps            43.3 ps (limit 60)
-signal slew, worst pin at SS     0.340 ns           0.307 ns (limit 0.32)
-setup at SS                      +13.7 ps           +12.6 ps
-hand-off views (``rebuilt``)     route-01's         route-07's, 6 of 6 pass
-================================ ================== ========================
-
-Setup passed in both runs. In route-07 the touch-up's route took it to
--25.0 ps and the threshold-voltage stage brought it back. Hold at SS and TT
-is met (+10.9 and +5.5 ps), and the proof against the RTL passes.
+- No ``make signoff`` from an empty build folder has been run on the
+  signed-off commit. Its database was built stage by stage in a cached build
+  folder (synthesis to the timing ECO are route-06's), so a rebuild from a
+  clean checkout has not yet confirmed the figures. It takes about 9 hours.
 
 Known weaknesses:
 
-- The SS model misses our 40 ps tolerance against the flat timing at 4
-  input arcs, worst ``feat_valid`` setup at -44.7 ps (run views-02). The
-  cause of the offset at the inputs is not traced, so the SS model's input
-  window is up to 45 ps narrower than the layout's. The FF model, the
-  abstract and the top-level wrapper pass.
+- Hold at FF is met by 2.1 ps. Flat timing at the top, with the top's own
+  clock edge at ``clk``, can read hold inside the block a few ps worse.
 - The SRAM clocks lead the register mean by 63.4 to 163.0 ps at SS,
-  against the plan's 35 ps (route-07-signoff).
+  against the plan's 35 ps (route-07b-signoff).
 - The port registers lie up to 40.4 ps from the register mean at SS, worst
   at ``u_halo``. That is within sign-off's 50 ps, but 56 of the 444 lie
-  beyond the layout report's own limit of 30 ps (route-07-signoff).
+  beyond the layout report's own limit of 30 ps (route-07b-signoff).
+- The proof against the RTL leaves 54 of 43,781 compare points (the MAC
+  lanes' adder sums) to 64 random runs of 20,000 cycles.
 - The IR drop figure assumes the grid is fed over every M9 strap. The real
   bumps of the accelerator will give a larger drop.
 - The SRAM view is one typical table used at every corner, so every figure
