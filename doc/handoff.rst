@@ -19,7 +19,9 @@ block again and a threshold-voltage stage, then fill and GDS
 may slow placed scan flops (runs/route-07b-signoff.rst). A figure that this
 run did not measure again is kept with the older run that gave it, mostly
 route-01 at commit d8fa22d, the first full run to GDS. The views in
-``handoff/`` are route-07b's (runs/views-03.rst).
+``handoff/`` are route-07b's (runs/views-03.rst). Release 1.0 passed the
+sign-off command's release bars on the same database and views at commit
+e0d7319 (runs/release-1.0.rst).
 
 Views
 -----
@@ -313,9 +315,12 @@ and 45 % (route-07b-signoff). 298 of 13,814 registers run on the free clock.
 The figures per window of route-01, before the second level of clock gates,
 were 19.28, 9.85 and 4.23 mW.
 
-Over the whole workload the sign-off power check gives 77.2 mW, of which
-55.1 mW is in the SRAMs (on the abstract model alone), 6.2 mW in the clock
-network and 1.2 mW leakage (route-07b-signoff, estimates). The static IR drop
+The SRAMs add 4 mW each on the abstract model, 32 mW for the eight in every
+window, a fixed figure that does not follow the activity. Over the whole workload
+the sign-off power check gives 77.2 mW, of which 55.1 mW is in the SRAMs
+(the 4 mW each and the internal power of their Liberty view, not broken
+down further), 6.2 mW in the clock network and 1.2 mW leakage
+(route-07b-signoff, estimates). The static IR drop
 at that power, with the grid fed over all its M9 straps, is 0.68 % (4.74 mV)
 on ``VDD`` and 0.66 % (4.61 mV) on ``VSS`` (route-07b-signoff, estimates).
 The drop per window and with the accelerator's real feed points has not been
@@ -404,7 +409,8 @@ Open:
 - No ``make signoff`` from an empty build folder has been run on the
   signed-off commit. Its database was built stage by stage in a cached build
   folder (synthesis to the timing ECO are route-06's), so a rebuild from a
-  clean checkout has not yet confirmed the figures. It takes about 9 hours.
+  clean checkout has not yet confirmed the figures. It takes about 10
+  hours, longer than one working session.
 
 Known weaknesses:
 

@@ -92,4 +92,4 @@ Not done
 
 This run started from the cached build, in which synthesis to the ECO are
 route-06's and the touch-up is route-07's. No ``make signoff`` from an empty
-build folder has been run on this commit; it takes about 9 hours.
+build folder has been run on this commit; it takes about 10 hours.
