@@ -410,7 +410,8 @@ Open:
   signed-off commit. Its database was built stage by stage in a cached build
   folder (synthesis to the timing ECO are route-06's), so a rebuild from a
   clean checkout has not yet confirmed the figures. It takes about 10
-  hours, longer than one working session.
+  hours, and a clean build has so far repeated the cached one through
+  detailed routing (runs/release-1.0.rst).
 
 Known weaknesses:
 

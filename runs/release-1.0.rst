@@ -69,5 +69,27 @@ Not done
 The release run started from the cached build, built stage by stage over
 several runs. A ``make signoff`` from a clean checkout of this commit, which
 would show that the figures come back within 2 %, takes about 10 hours and
-has not completed. Its synthesized netlist equals the cached one byte for
-byte.
+has not completed. One was started in a clone of e0d7319 with an empty
+build folder (``make signoff NUM_CORES=8``) and reached the timing ECO's
+repair in 3 h 8 min. So far it repeats the cached build:
+
+=============================== ==========================================
+stage                           clean build against the cached one
+=============================== ==========================================
+synthesis (``1_synth.v``)       byte-identical
+floorplan to placement          ``5_place.odb`` byte-identical
+clock tree                      ``6_cts.odb`` byte-identical
+global route                    every report, the 157 MB parasitics and
+                                the timing equal; the database's bytes
+                                differ (the first difference is two lists
+                                in the other order)
+detailed route                  the same violation count at each of its 82
+                                progress lines, ending at 0; the extracted
+                                SPEF (date aside) and the ECO's timing of
+                                it are equal (setup at SS -18.0 ps, hold
+                                at FF -30.3 ps before the ECO); the
+                                database's bytes differ, its size is equal
+=============================== ==========================================
+
+The stamps hash file contents, so the same command in the same folder goes
+on from the last finished stage.
