@@ -80,7 +80,7 @@ $(STAMPS)/vt: $(STAMPS)/touch FORCE
 $(STAMPS)/final: $(STAMPS)/vt FORCE
 	@$(STAMP) $@ $(STAMPS)/vt $(ROUTE_COMMON) flow/scripts/finish.tcl
 $(STAMPS)/gds: $(STAMPS)/final FORCE
-	@$(STAMP) $@ $(STAMPS)/final flow/scripts/gds.sh
+	@$(STAMP) $@ $(STAMPS)/final flow/scripts/gds.sh flow/scripts/gds_no_dates.py
 
 # Synthesis
 synth: $(FLOW)/1_synth.v

@@ -68,4 +68,19 @@ expect_failure power_missing "FAIL power_ratio: no netlist" env POWER_NETLIST=bu
   bash scripts/power_ratio.sh
 expect_failure power_groups "neither a clock cell, a register nor an SRAM" bash tests/power/clock_into_logic.sh
 
+# GDS dates: a tiny library loses its dates and nothing else, and a file
+# that ends without ENDLIB is refused
+python3 tests/gds/tiny_gds.py "$out/tiny.gds"
+cp "$out/tiny.gds" "$out/tiny_dated.gds"
+if python3 flow/scripts/gds_no_dates.py "$out/tiny.gds" > "$out/gds_dates.log" 2>&1 \
+    && [ "$(cmp -l "$out/tiny.gds" "$out/tiny_dated.gds" | wc -l)" -eq 22 ] \
+    && ! cmp -l "$out/tiny.gds" "$out/tiny_dated.gds" | awk '$2 != 0 { bad = 1 } END { exit !bad }'; then
+  echo "PASS gds_dates"
+else
+  echo "FAIL gds_dates: the dates of a tiny GDS were not the only bytes zeroed, see $out/gds_dates.log"
+  status=1
+fi
+python3 tests/gds/tiny_gds.py "$out/truncated.gds" --no-endlib
+expect_failure gds_truncated "no ENDLIB record" python3 flow/scripts/gds_no_dates.py "$out/truncated.gds"
+
 exit $status

@@ -29,5 +29,7 @@ if grep -E '\[(ERROR|WARNING)\]' "$log" | grep -v 'fakeram7_256x256'; then
   echo "FAIL: the GDS merge warned, see $log"
   exit 1
 fi
+# The same layout gives the same bytes only without the dates of writing
+python3 flow/scripts/gds_no_dates.py "$flow/final_partial.gds" >> "$log"
 mv "$flow/final_partial.gds" "$flow/final.gds"
 echo "GDS: $flow/final.gds"
