@@ -21,16 +21,20 @@ run did not measure again is kept with the older run that gave it, mostly
 route-01 at commit d8fa22d, the first full run to GDS. The views in
 ``handoff/`` are route-07b's (runs/views-03.rst). Release 1.0 passed the
 sign-off command's release bars on the same database and views at commit
-e0d7319 (runs/release-1.0.rst).
+e0d7319, and again at commit a71cb8e after a ``make signoff`` from a clean
+checkout with an empty build folder, which drew the same database
+(runs/release-1.0.rst, runs/clean-rebuild.rst).
 
 Views
 -----
 
 ``make views`` writes the views from the routed database into
 ``build/flow/views``, and ``make handoff`` copies those that an integrator
-reads into ``handoff/``. The manifest there names the database by its
-SHA-256 and gives the size and hash of every view, so a view can always be
-traced to its layout. Sign-off compares the committed views with a fresh
+reads into ``handoff/``. The manifest there names the layout by the
+SHA-256 of the DEF written beside the routed database (the database's own
+bytes vary from build to build in list order) and gives the size and hash
+of every view, so a view can always be traced to its layout. The GDS is
+written with zeroed dates, so the same layout gives the same hash. Sign-off compares the committed views with a fresh
 build (its ``rebuilt`` check) and fails when they differ. The views now in
 ``handoff/`` were written from route-07b's signed-off database, with the
 timing models derated as described in Limits of use of the timing models
@@ -404,14 +408,9 @@ setup at SS                      +12.6 ps           +12.6 ps
 SS model's worst input offset    44.7 ps            0.0 ps (views-03)
 ================================ ================== ==================
 
-Open:
-
-- No ``make signoff`` from an empty build folder has been run on the
-  signed-off commit. Its database was built stage by stage in a cached build
-  folder (synthesis to the timing ECO are route-06's), so a rebuild from a
-  clean checkout has not yet confirmed the figures. It takes about 10
-  hours, and a clean build has so far repeated the cached one through
-  detailed routing (runs/release-1.0.rst).
+Open: nothing. A ``make signoff`` from a clean checkout with an empty
+build folder, at commit a71cb8e, ends in ``SIGNOFF PASS`` with every record
+figure equal to those above (runs/clean-rebuild.rst).
 
 Known weaknesses:
 

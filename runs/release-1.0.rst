@@ -1,6 +1,8 @@
 Release 1.0 of heron_gru
 ========================
 
+Release 1.0 is commit a71cb8e, confirmed by a clean rebuild (see Clean
+rebuild below). The release bars first passed with
 ``NUM_CORES=12 SIGNOFF_ARGS=--release bash scripts/signoff.sh`` at commit
 e0d7319, on route-07b's final database (runs/route-07b-signoff.rst) and the
 hand-off views of run views-03 committed in ``handoff/``. ``signoff/pending``
@@ -63,33 +65,19 @@ four-state reset                no unknown control     pass
 hand-off views (``rebuilt``)    equal to a fresh build pass
 =============================== ====================== ==========================================
 
-Not done
---------
+Clean rebuild
+-------------
 
-The release run started from the cached build, built stage by stage over
-several runs. A ``make signoff`` from a clean checkout of this commit, which
-would show that the figures come back within 2 %, takes about 10 hours and
-has not completed. One was started in a clone of e0d7319 with an empty
-build folder (``make signoff NUM_CORES=8``) and reached the timing ECO's
-repair in 3 h 8 min. So far it repeats the cached build:
-
-=============================== ==========================================
-stage                           clean build against the cached one
-=============================== ==========================================
-synthesis (``1_synth.v``)       byte-identical
-floorplan to placement          ``5_place.odb`` byte-identical
-clock tree                      ``6_cts.odb`` byte-identical
-global route                    every report, the 157 MB parasitics and
-                                the timing equal; the database's bytes
-                                differ (the first difference is two lists
-                                in the other order)
-detailed route                  the same violation count at each of its 82
-                                progress lines, ending at 0; the extracted
-                                SPEF (date aside) and the ECO's timing of
-                                it are equal (setup at SS -18.0 ps, hold
-                                at FF -30.3 ps before the ECO); the
-                                database's bytes differ, its size is equal
-=============================== ==========================================
-
-The stamps hash file contents, so the same command in the same folder goes
-on from the last finished stage.
+This run started from the cached build, built stage by stage over several
+runs. A ``make signoff`` from a clean checkout of e0d7319 with an empty
+build folder repeated that build through the final netlist and DEF, and its
+sign-off passed every check but ``rebuilt``: the hand-off manifest named
+the GDS and the database by hashes that change from build to build (the
+GDS's dates, the database's list order). Commit ff406da writes the GDS
+without dates and names the source by the DEF, and a71cb8e commits the
+clean build's manifest. At a71cb8e, ``SIGNOFF_ARGS=--release make signoff``
+on the clean build ends in ``SIGNOFF PASS`` (29 passed; ``lock`` does not
+apply in the clone, and ``signoff lock`` passes in the checkout), with every
+record figure equal to runs/signoff.csv and our own scripts passing
+(runs/clean-rebuild.rst). Release 1.0 is commit a71cb8e; only the manifest,
+the GDS's dates and the documents differ from e0d7319.

@@ -31,3 +31,4 @@ route-07-signoff,2026-12-25,c0ef22b,sign-off after the touch-up and Vt stages (G
 route-07b,2026-12-25,de1a3d7,Vt stage with scan flops (extracted),12.6,0.0,2.1,-,0,-,-
 route-07b-signoff,2026-12-25,de1a3d7,sign-off after the second Vt stage (GDS): SIGNOFF PASS,12.6,0.0,2.1,-,0,15217.6,117717
 release-1.0,2026-12-25,e0d7319,release sign-off (GDS): SIGNOFF PASS,12.6,0.0,2.1,-,0,15217.6,117717
+clean-rebuild,2026-12-25,a71cb8e,make signoff from a clean checkout (GDS) with --release: SIGNOFF PASS,12.6,0.0,2.1,-,0,15217.6,117717
