@@ -16,8 +16,12 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 
-# Chains shift in this mode. Capture is timed in the functional mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that the tester's shift cycles
+# (scan_en high), its capture cycles (scan_en low) and the paths of
+# scan_en itself, to every scan flop's SE pin and every clock gate's test
+# enable, are all timed at the 10 ns shift clock. The tester switches
+# scan_en between shift and capture at this clock, so none of them is a
+# false path.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -281,8 +281,11 @@ traced from the netlist by the scan shift check.
 To shift, hold ``rst_n`` high, raise ``scan_en`` (it has the same 500 ps
 budget as in the functional mode) and clock at up to 100 MHz, the shift
 mode's period. ``scan_en`` also opens every clock gate through its test
-enable. Capture is an ordinary functional cycle with ``scan_en`` low, timed
-by the functional constraints. To leave shift mode, lower ``scan_en`` and
+enable. Capture is an ordinary functional cycle with ``scan_en`` low. The
+shift mode's constraints leave ``scan_en`` free, so that shift cycles,
+capture cycles at 100 MHz and the paths of ``scan_en`` itself to every SE
+pin and every clock gate's test enable are all timed in that mode, and
+capture at full speed is timed by the functional constraints. To leave shift mode, lower ``scan_en`` and
 apply a reset before functional use, because shifting leaves every register
 in an arbitrary state. In route-07b-signoff the trace and the shift of all
 8 chains through the final netlist passed.

@@ -26,7 +26,7 @@ item                             name
 level, top module, sign-off      ``heron_gru``, one flat level
 clock                            ``clk``
 reset                            ``rst_n``, active low, synchronous
-modes                            ``func`` (1.0 ns) and ``shift`` (10 ns, ``scan_en`` high)
+modes                            ``func`` (1.0 ns) and ``shift`` (10 ns, ``scan_en`` free)
 size parameter                   ``COLUMNS``, default 8, legal 6 to 10
 port prefixes                    ``wt_``, ``corr_``, ``halo_in_``, ``halo_out_``, ``feat_``, ``hid_``, ``scan_``
 ================================ ==============================================

@@ -32,3 +32,4 @@ route-07b,2026-12-25,de1a3d7,Vt stage with scan flops (extracted),12.6,0.0,2.1,-
 route-07b-signoff,2026-12-25,de1a3d7,sign-off after the second Vt stage (GDS): SIGNOFF PASS,12.6,0.0,2.1,-,0,15217.6,117717
 release-1.0,2026-12-25,e0d7319,release sign-off (GDS): SIGNOFF PASS,12.6,0.0,2.1,-,0,15217.6,117717
 clean-rebuild,2026-12-25,a71cb8e,make signoff from a clean checkout (GDS) with --release: SIGNOFF PASS,12.6,0.0,2.1,-,0,15217.6,117717
+shift-01,2026-12-26,2a07325+,timing of route-07b with scan_en free in the shift mode (sign-off timing group): PASS,12.6,0.0,2.1,-,-,-,-

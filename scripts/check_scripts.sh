@@ -38,6 +38,11 @@ expect_failure model_case "hid differs" python3 model/heron_model.py "$out/bad_c
 # long runs without a simulator on the path
 expect_failure bench_long "Verilator build failed" env VERILATOR=/nonexistent/verilator bash scripts/bench_long.sh
 
+# scan_en report without the views' parasitics
+mkdir -p "$out/no_views"
+expect_failure scan_en_report "run make views first" env SCAN_EN_VIEWS=$out/no_views NUM_CORES=2 \
+  flow/scripts/run_stage.sh "$out/scan_en_report_run.log" flow/scripts/report_scan_en.tcl
+
 # scan shift on a netlist with one SI tied low
 expect_failure scan_shift "trace FAIL, shift FAIL" bash tests/scan/cut_chain.sh
 

@@ -33,6 +33,7 @@ command_pid=$!
 step scan_shift bash scripts/scan_shift.sh
 step fourstate bash scripts/fourstate_reset.sh
 step layout env NUM_CORES=4 flow/scripts/run_stage.sh "$out/report_layout.log" flow/scripts/report_layout.tcl
+step scan_en env NUM_CORES=4 flow/scripts/run_stage.sh "$out/report_scan_en.log" flow/scripts/report_scan_en.tcl
 step power env POWER_JOBS=4 bash scripts/power_ratio.sh
 
 wait "$command_pid"
