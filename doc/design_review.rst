@@ -182,3 +182,111 @@ Cases of the second reading
      - 256 h + z (q - h) is formed at full width and rounded once, in the
        model and the RTL.
      - bench run ``ties``; unit test of the combine
+
+Review of the clock plan for release 1.1
+----------------------------------------
+
+Release 1.0's tree took 560 ps at SS to its registers on average, 155 ps from
+the first to the last, and spent 1.34 mW at idle above the gates. The plan
+for release 1.1 (doc/plan.rst, clock tree) keeps both levels of gates and
+shortens the path instead: each MAC root gate is cloned next to each group
+of its loads, a buffer at the clock pin drives the trunk, the root gates
+hang on a driver of their own near the trunk, other gates move up the tree
+where a net passes near them, and the tree builder does no balancing of its
+own. The plan was read against the same questions as the first one before
+any run, and the cases below were worked through on paper and then on the
+first tree runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - A clone that missed one of the three inputs of its original (the
+       enable, the test enable or the clock) would leave its registers
+       ungated, never clocked in shift, or never clocked at all.
+     - serious
+     - Each clone is connected to the same enable, test enable and clock
+       nets as its original before any of its loads move.
+     - the proof against the RTL and the gate-level bench runs at sign-off;
+       the scan shift simulation through every chain of the final netlist
+   * - C2
+     - Moving every clock gate onto an earlier net also moved the second
+       level of the MAC array off its root gates (first tree run): the
+       lanes' gates would have run on the free clock, which the branch
+       report shows as one gate above their registers instead of two.
+     - serious
+     - Only a gate whose clock net is part of the ungated tree moves.
+       Gates behind another gate stay where they are.
+     - the branch report of each tree run (``gates_above`` of every lane
+       gate is 2), the proof against the RTL and the power windows at
+       sign-off
+   * - C3
+     - Gates lifted onto a few upper nets load them down. In the same run one
+       net took 62 gates and the trunk 21, and the builder's root buffer saw
+       a 250 ps edge, which made every branch later.
+     - serious
+     - A net takes at most three lifted gates, each within 25 um, and the
+       trunk and the root gates' driver take none.
+     - the entry check for detailed routing (clock slew at TT at most
+       45 ps) and the clock slew check at sign-off
+   * - C4
+     - Registers that share a net with clock gates cannot be delayed by a
+       balancing stage without delaying the gates. On the root gates (the
+       sum root's 128 selects) and on 9 leaves of the builder's tree they
+       stayed up to 150 ps ahead of the rest, and hold repair at the tree
+       stage stopped at -43 ps (second and third tree runs).
+     - serious
+     - Registers on a root gate get clones of their own, and registers on
+       an ungated net with gates get a buffer of their own.
+     - the spread after balancing in each tree run's log, and hold at the
+       tree stage, global route and sign-off
+   * - C5
+     - A root gate's enable now reaches up to four clones spread over the
+       array, and their clocks arrive about 100 ps earlier than before, so
+       the clock-gating setup check has less time than in release 1.0.
+     - minor
+     - None in the plan. The enable register drives four loads, and the
+       repair at the tree stage and global route buffers it if needed.
+     - the gating checks at every stage and at sign-off
+   * - C6
+     - The global-route rebalance of release 1.0 raised the register mean by
+       57 ps after the SRAM clocks and the port registers had been hung at
+       the tree stage, which left SRAM clocks up to 163 ps ahead at SS and
+       needed the touch-up after routing.
+     - serious
+     - The rebalance at global route raises early branches to the register
+       mean instead of the 99 % point, and an entry check ahead of detailed
+       routing holds the SRAM leads (at least 35 ps at FF, at most 120 ps at
+       SS), the port registers (within 30 ps of the mean at SS, TT and FF),
+       the clock slew at TT and the register skew at SS.
+     - the entry check (``make grt-check``), run on every global route
+   * - C7
+     - With the branches above the mean left where they are, the register
+       skew at SS is the latest branch less the mean, and may grow.
+     - minor
+     - The entry check holds the register skew at SS under 100 ps.
+     - the entry check
+   * - C8
+     - The trunk buffer puts a BUFx12f input on the clock pin instead of
+       the wire to the middle of the block, so the top sees another load
+       and a shorter insertion.
+     - minor
+     - The hand-off views are rebuilt from the new layout, and the guide
+       gives the new insertion.
+     - the hand-off view check and the Liberty rebuilt check at sign-off
+   * - C9
+     - Each clock change runs in every cycle if it sits above the gates:
+       twelve clones, the trunk buffer, the root gates' driver and any
+       buffer of a lifted gate. Partial load could absorb only 0.13 mW more
+       of always-running power in release 1.0.
+     - serious
+     - The builder's 56 delay buffers above the gates (0.316 mW at idle in
+       release 1.0) and part of the balancing stages go. Each change is
+       reported as a part of its own in the power windows.
+     - ``scripts/power_ratio.sh`` by part, on the final netlist

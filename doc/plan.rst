@@ -364,6 +364,65 @@ parasitics read back from SPEF over a placement estimate, so that new
 buffers are routed together after the repair rather than one at a time
 (4 minutes instead of about 45 in route-04).
 
+Clock tree for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's tree reached its registers 560 ps after the clock pin at SS
+on average, with 155 ps between the first and the last, and it ran 1.34 mW
+at idle above the gates, a quarter of that in the builder's delay buffers
+(run power-03). Removing the MAC array's root gates would cost about
+0.55 mW in every cycle, so both levels of gates stay, and the path to
+them gets shorter instead:
+
+- Each root gate is cloned once for each group of its gates (four
+  groups) and once for each group of the registers it clocks itself (two
+  groups), from the same enable, test enable and clock, and placed at the
+  group's centre.
+- A buffer at the south clock pin drives the builder's tree, and a second
+  one drives four root-gate drivers, each at the centre of a group of root
+  gates. No other load hangs on these nets.
+- The builder does no latency balancing of its own (``-no_insertion_delay``).
+- A gate on the ungated tree moves to the earliest ungated net that passes
+  within 25 um of it, at most three gates a net. Gates behind another gate
+  never move.
+- Registers that share an ungated net with gates get a BUFx4 of their own,
+  so that a balancing stage can delay them without delaying the gates.
+- The tree stage balances to the 99 % point of the register arrivals at SS
+  as before, and the rebalance at global route raises the early branches
+  only to the register mean, so that the SRAM clocks and the port
+  registers keep the offsets they were hung at.
+- An entry check ahead of detailed routing (``make grt-check``, one
+  session a corner on the router's parasitics) holds the figures below.
+
+The insertion aim comes from the two-level path with the stage delays that
+a BUFx12f and an ICGx1 show at SS on placement parasitics:
+
+=============================== ======== =======================================
+stage                           SS (ps)  reason
+=============================== ======== =======================================
+pin and trunk buffer            50       the port's driver into two buffer
+                                         inputs at the pin, then 35 fF of trunk
+root-gate driver                40       a BUFx12f into four root gates
+root gate                       40       an ICGx1 into one buffer
+one buffer below it             30       up to eight lane gates within 40 um
+lane gate                       40       an ICGx1 into one buffer
+two buffers and the leaf wire   100      up to 85 registers
+total, the insertion aim        300
+=============================== ======== =======================================
+
+=============================== ============ ==============================================
+figure                          aim          checked
+=============================== ============ ==============================================
+register insertion at SS        about 300 ps at the tree stage
+register skew at SS             under 100 ps entry check and sign-off
+port registers off the mean     30 ps        entry check at SS, TT and FF
+clock-pin slew at TT            45 ps        entry check
+SRAM clock lead                 at least     entry check, per SRAM
+                                35 ps at FF,
+                                at most
+                                120 ps at SS
+=============================== ============ ==============================================
+
 SLVT cells are kept to at most 32 % of all cells, by mapping with LVT and RVT
 and leaving SLVT to repair.
 

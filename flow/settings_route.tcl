@@ -2,6 +2,18 @@
 # flow/settings.tcl so that a change here does not redo placement.
 
 # Clock tree
+# Clones of each root clock gate, one for each group of its gates and
+# one for each group of its registers
+set root_clone_groups 4
+set root_register_groups 2
+# Drivers of the root gates, each for one group of them
+set root_driver_groups 4
+# A clock gate moves to the earliest ungated tree net within this reach,
+# counting this much wire delay at SS per um, and each net takes at most
+# this many gates
+set gate_tap_reach 25.0
+set gate_tap_wire_ps 0.4
+set gate_tap_loads 3
 set cts_root_buf BUFx12f_ASAP7_75t_L
 set cts_bufs {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_wire_layer M5
@@ -28,6 +40,10 @@ set clock_balance_rounds 4
 set clock_balance_delay_cell BUFx2_ASAP7_75t_L
 set clock_balance_drive_cell BUFx4_ASAP7_75t_L
 set sram_clock_lead 35.0
+# The SRAM clocks are hung this far ahead at FF, so that the taps' steps of
+# about 15 ps leave each of them at least sram_clock_lead ahead (run cts-05:
+# 20 to 58 ps when hung at 35 ps)
+set sram_lead_target 45.0
 set sram_clock_buf BUFx12f_ASAP7_75t_L
 # An SRAM's buffer is fed from a tap within this many um where one can be
 # had. In route-04 the taps 24 to 26 um away gave 4 ps of wire at FF and
