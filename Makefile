@@ -28,7 +28,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan pdn scan place check-place cts route eco touch vt final gds report-clock report-final signoff bench synth-trials clean FORCE
+.PHONY: all synth floorplan pdn scan place check-place cts route grt-check eco touch vt final gds report-clock report-final signoff bench synth-trials clean FORCE
 all: place
 
 # Stamps hold a hash of each stage's inputs and change only with it
@@ -52,6 +52,8 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl flow/scripts/released.tcl \
 	  flow/scripts/clock_rebalance.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
+$(STAMPS)/grt_check: $(STAMPS)/grt FORCE
+	@$(STAMP) $@ $(STAMPS)/grt $(ROUTE_COMMON) flow/scripts/grt_check.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/drt: $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $(STAMPS)/grt ROUTE_CORES=$(ROUTE_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
 # The ECO's three sessions have a stamp each, so that a change to one of
@@ -122,7 +124,19 @@ $(FLOW)/6_cts.odb: $(STAMPS)/cts $(FLOW)/5_place.odb
 route: $(FLOW)/7_route.odb
 $(FLOW)/7_1_grt.odb: $(STAMPS)/grt $(FLOW)/6_cts.odb
 	$(RUN) $(LOGS)/7_1_global_route.log flow/scripts/global_route.tcl
-$(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb
+# Entry check for detailed routing: the clock on the router's parasitics,
+# one session a corner
+ENTRY_CHECK := $(FLOW)/reports/route/entry_check.csv
+$(ENTRY_CHECK): $(STAMPS)/grt_check $(FLOW)/7_1_grt.odb
+	for corner in SS TT FF; do \
+	  GRT_CHECK_CORNER=$$corner $(RUN) $(LOGS)/7_1_grt_check_$$corner.log flow/scripts/grt_check.tcl || exit 1; \
+	done
+	cat $(FLOW)/reports/route/entry_SS.csv > $@.part
+	tail -n +2 -q $(FLOW)/reports/route/entry_TT.csv $(FLOW)/reports/route/entry_FF.csv >> $@.part
+	@if grep ',FAIL$$' $@.part; then echo "FAIL: entry check for detailed routing, see $@.part"; exit 1; fi
+	mv $@.part $@
+grt-check: $(ENTRY_CHECK)
+$(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb $(ENTRY_CHECK)
 	$(RUN_ROUTE) $(LOGS)/7_2_detailed_route.log flow/scripts/detailed_route.tcl
 
 eco: $(FLOW)/7_3_eco.odb

@@ -34,16 +34,30 @@ set clock_pin_slew_aim 45.0
 # clock_balance_threshold ps early; a chain behind a clock gate ends in
 # clock_balance_drive_cell, which drives the gate's loads
 set clock_balance_pct 99
+# At global route the early branches are raised to the register mean, so
+# that the SRAM clocks and port registers keep the offsets they were hung at
+set grt_balance_target mean
 set clock_balance_threshold 12.0
 set clock_balance_stage_ps 22.0
 set clock_balance_rounds 4
 set clock_balance_delay_cell BUFx2_ASAP7_75t_L
+# Each long delay cell stands for this many stages. Run cts-05's try 8 put
+# 624 BUFx2 stages on the free clock, 0.78 mW at idle on placement
+# parasitics.
+set clock_balance_long_cell HB4xp67_ASAP7_75t_L
+set clock_balance_long_stages 3
 set clock_balance_drive_cell BUFx4_ASAP7_75t_L
 set sram_clock_lead 35.0
 # The SRAM clocks are hung this far ahead at FF, so that the taps' steps of
 # about 15 ps leave each of them at least sram_clock_lead ahead (run cts-05:
 # 20 to 58 ps when hung at 35 ps)
 set sram_lead_target 45.0
+# Entry check for detailed routing (flow/scripts/grt_check.tcl): the SRAM
+# clocks at most this far ahead at SS, the port registers within
+# port_offset_aim of the mean at every corner, and the register skew at SS
+set sram_lead_max_ss 120.0
+set port_offset_aim 30.0
+set register_skew_aim 100.0
 set sram_clock_buf BUFx12f_ASAP7_75t_L
 # An SRAM's buffer is fed from a tap within this many um where one can be
 # had. In route-04 the taps 24 to 26 um away gave 4 ps of wire at FF and

@@ -25,6 +25,9 @@ try     change                                        built,     balanced   hold
 6       four root-gate drivers on a trunk of their    407.5      407.8      -43.0
         own, clones for the roots' own registers
 7       registers split from nets with gates          407.5      408.4      -14.0
+8       balancing stages never above a gate, SRAM     407.5      413.9      -19.7
+        clocks hung 45 ps ahead
+9       HB4xp67 delay cells for three stages each     407.5      414.1      -2.5
 ======= ============================================= ========== ========== ==========
 
 The "built, 99 %" column is the point the balancing raises the early
@@ -48,6 +51,46 @@ registers on 9 leaves of the builder's tree) up to 150 ps ahead after
 balancing, since a balancing stage there would also delay the gates, and
 hold repair stopped at -43 ps (RSZ-0064). Try 7 gives them clones and
 buffers of their own.
+
+Power at the tree stage
+-----------------------
+
+We read try 7, try 8, try 9 and release 1.0's tree database with
+``scripts/power_ratio.sh`` (``6_cts.odb`` written out as a netlist, standard
+cells at TT, placement parasitics, the workload's windows, 4 spans of 1,200
+cycles a window), as run power-02 did. Every figure is an estimate, and the
+windows read higher than on the routed block (22.47 mW at full load for
+release 1.0's tree stage, against 19.96 mW at sign-off).
+
+=================================== ============ ============ ============ ============
+mW, full / partial / idle           release 1.0  try 7        try 8        try 9
+=================================== ============ ============ ============ ============
+clock above the gates               2.292 /      2.501 /      2.740 /      2.229 /
+                                    1.865 /      2.075 /      2.272 /      1.798 /
+                                    1.648        1.851        2.027        1.571
+of it, trunks and root drivers      0.000        0.102        0.115        0.115
+of it, builder's buffers at idle    0.747        0.843        0.872        0.894
+of it, balancing stages at idle     0.257        0.675        0.777        0.280
+of it, builder's delay buffers,     0.476        0.000        0.000        0.000
+idle
+of it, retap buffers                0.165        0.195        0.226        0.245
+idle ratio                          13.5 %       14.4 %       15.0 %       13.3 %
+partial ratio                       44.8 %       45.4 %       45.7 %       44.7 %
+=================================== ============ ============ ============ ============
+
+Try 7 spent what release 1.0 saved on the builder's delay buffers on 504
+balancing stages above the gates, since the free clock's registers now lag
+the gated ones by about 150 ps. Try 8 allows no stage above a gate, so that
+gated branches are delayed behind their gates, but the free clock's
+branches then each needed a chain of their own (624 stages above the
+gates). Try 9 builds the chains from HB4xp67 delay cells, each worth three
+BUFx2 stages (about 60 ps at SS) for about the power of one, with BUFx2
+stages for the rest: 222 cells on the free clock and 863 behind gates. Its
+clock above the gates is 2.7, 3.6 and 4.7 % below release 1.0's at this
+stage, short of the aim of 25 %. The largest parts left are the builder's
+own buffers above the gates (138 against 124, 0.894 mW at idle) and the
+retap buffers of the SRAM clocks and port registers (0.245 mW in every
+window).
 
 Try 7 against release 1.0's tree stage:
 
@@ -89,6 +132,13 @@ large trees (``u_write_back/u_combine``, ``u_correlation/decoder_clk``,
 leaves of the builder's tree 260 to 305 ps after the pin. They set the
 99 % point, so the insertion aim of about 300 ps is missed by about
 110 ps at this stage.
+
+Try 9 at the tree stage: register mean 414.1 ps at SS, spread 80.6 ps at
+SS and 67.1 ps at FF, setup -3.8 ps at SS, hold -2.5 ps at FF and +5.1 ps at
+SS after repair. Its retaps missed twice: the SRAM clock of g_memory[6] is
+26.9 ps ahead at FF (the others 34.3 to 63.9 ps), and one group of port
+registers came 50.6 ps after the mean at SS, against 15.1 ps in try 7, so
+the retaps belong after the global route, on the router's figures.
 
 Not yet known from this run: the balancing stages' split between the free
 clock and the gated branches (counted in power at sign-off), the figures

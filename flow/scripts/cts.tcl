@@ -529,6 +529,7 @@ proc retap {groups rounds} {
 
 # The builder's tree, branch by branch (one row for each clock gate)
 source flow/scripts/clock_tree_map.tcl
+clock_tree_map::use_long_delay $clock_balance_long_cell $clock_balance_long_stages
 clock_tree_map::build clk
 set arrivals [clock_tree_map::arrivals]
 clock_tree_map::write_branches $reports/branches_built.csv {SS FF} $arrivals
@@ -587,6 +588,8 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_map::build clk
 set arrivals [clock_tree_map::arrivals]
+lassign [clock_tree_map::stage_split] free gated
+puts "balancing stages: $free on the free clock, $gated behind gates"
 clock_tree_map::write_branches $reports/branches_balanced.csv {SS FF} $arrivals
 clock_tree_map::write_edges $reports/edges_balanced.csv SS
 clock_tree_map::report_spread "balanced tree" $arrivals {SS FF}

@@ -19,7 +19,8 @@ estimate_parasitics -global_routing
 
 # The tree balanced again on the router's parasitics
 source flow/scripts/clock_rebalance.tcl
-set stages [rebalance_routed SS $clock_balance_pct $clock_balance_threshold $clock_balance_stage_ps \
+clock_tree_map::use_long_delay $clock_balance_long_cell $clock_balance_long_stages
+set stages [rebalance_routed SS $grt_balance_target $clock_balance_threshold $clock_balance_stage_ps \
   $clock_balance_rounds $clock_balance_delay_cell $clock_balance_drive_cell]
 puts "clock rebalance: $stages delay stages"
 clock_tree_map::write_branches $reports/branches_routed.csv {SS FF} [clock_tree_map::arrivals]
@@ -107,6 +108,11 @@ puts $out [format "grt,%.1f,%.1f,%.1f,%.1f" \
   [worst_slack -corner FF -min] [worst_slack -corner SS -min]]
 close $out
 puts [exec cat $reports/grt_metrics.csv]
+
+# The router's parasitics for the entry check (flow/scripts/grt_check.tcl).
+# Both corners use one set of RC rules, so one file serves every corner.
+estimate_parasitics -global_routing -spef_file $reports/grt.spef
+file delete $reports/grt_FF.spef
 
 write_guides $flow_dir/7_1_grt.guide
 save_stage $flow_dir/7_1_grt.odb
