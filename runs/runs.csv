@@ -35,3 +35,4 @@ clean-rebuild,2026-12-25,a71cb8e,make signoff from a clean checkout (GDS) with -
 shift-01,2026-12-26,2a07325+,timing of route-07b with scan_en free in the shift mode (sign-off timing group): PASS,12.6,0.0,2.1,-,-,-,-
 cts-05,2026-12-26,8d0adb1+,tree stage to release 1.1's clock plan (9 tries; try 9: register mean 414.1 ps at SS against 517.1; clock above the gates 1.571 mW at idle against 1.648 (estimates)),-3.8,-23.2,-2.5,-,-,-,-
 route-08,2026-12-26,1d1c1e3+,global route of cts-05 try 8 with the rebalance holding the mean: stopped in repair (east branches 145 ps late),-,-,-,-,-,-,-
+eco-04,2026-12-26,c450a90+,incremental ECO and touch-up routes on copies of the release build (touch-up: 1,090 nets; ECO: 8,459 nets; 0 violations),-,-,-,-,0,-,-

@@ -72,3 +72,65 @@ proc destroy_wires {nets} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
+
+# Detailed route of a repaired database. The nets that lost their wires in
+# the repair session are routed beside the kept wires of the rest. With
+# full at 1 every wire is destroyed first and the whole block is routed
+# again from its guides.
+proc route_repaired {block reports label full} {
+  global route_end_iteration
+  # Nets that keep their wires keep their guides too, since the router rips
+  # up and reroutes only nets with guides. Without them the markers at kept
+  # wires stayed from the third pass on (run eco-03).
+  # The router narrows a net with a non-default rule to the default one at
+  # its pins (a taper), but reads such wires back without the taper, so the
+  # kept clock nets broke their double spacing at every pin (run eco-04).
+  # Those nets are routed again as well.
+  set kept 0
+  set routed 0
+  set rule_nets 0
+  set kept_unguided 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ($full || [$net getNonDefaultRule] ne "NULL")} {
+      odb::dbWire_destroy $wire
+      set wire NULL
+      incr rule_nets
+    }
+    set guided [llength [$net getGuides]]
+    if {$wire ne "NULL"} {
+      incr kept
+      if {!$guided} { incr kept_unguided }
+    } elseif {$guided} {
+      incr routed
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {$full} {
+    puts "$label: every wire destroyed, $routed nets with guides to route"
+  } else {
+    puts "$label: $kept nets keep their wires ($kept_unguided of them without a guide),\
+      $routed nets with guides to route, $rule_nets of them for their non-default rule"
+  }
+  # A net with pins and no guide would be left open by the router
+  if {[llength $unguided]} { error "[llength $unguided] nets with pins have no guide: [lrange $unguided 0 9]" }
+
+  set route_args [list -output_drc $reports/drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    # Nets at pins that still lack an access point are stripped and the
+    # route run once more
+    if {![string match *1231* $message]} { error $message }
+    set retry {}
+    foreach word [regexp -all -inline {\S+} $message] {
+      set iterm [$block findITerm [string trim $word "().,"]]
+      if {$iterm ne "NULL"} { net_on retry $iterm }
+    }
+    if {![dict size $retry]} { error $message }
+    puts "$label: DRT-1231, [dict size $retry] nets stripped and routed again"
+    destroy_wires $retry
+    detailed_route {*}$route_args
+  }
+}
