@@ -73,3 +73,15 @@ three corners, the clock-pin slew at TT, the SRAM lead of g_memory[0] at SS
 (144.3 ps) and those of g_memory[5] and g_memory[6] at FF (31.3 and
 30.1 ps). ``make grt-check`` runs the three sessions and stops the flow
 ahead of detailed routing on any failing row.
+
+Second try: clock nets on M6 and M7
+-----------------------------------
+
+M6 and M7 have about 40 % less resistance per um than M4 and M5 in the
+platform's layer figures, so we ran the same global route on try 9 of run
+cts-05 with the clock nets held to M6 and M7 (``min_clock_layer``), by hand
+in a scratch copy with 4 threads. The router did not clear its overflow:
+after 100 extra iterations it started a second round, dropped the
+non-default rule of a clock net to relieve congestion (GRT-0273), and was
+stopped after 75 minutes before any clock figure. The flow keeps M4
+as the lowest clock layer.
