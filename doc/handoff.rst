@@ -231,19 +231,17 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low. It is registered at the port and
-passes a two-stage tree, so the logic is in reset from the third rising edge
-after ``rst_n`` is first sampled low until the third edge after it is first
-sampled high. Hold it low for at least 4 cycles. Its budget of 500 ps leaves
-half the cycle to the accelerator's reset distribution.
+passes a two-stage tree. Hold it low for at least 4 cycles. Its budget of
+500 ps leaves half the cycle to the accelerator's reset distribution.
 
-During reset and in the cycle after it, every ready and valid output and
-``wt_credit`` are low, and no port accepts a beat. Every clock gate is held
-open so that gated registers see the reset. The reset empties the pipelines,
-the weight FIFO, the credit counter and the packet decoders and clears the
-configuration registers, but not the SRAMs. After reset, ``wt_credit`` is
-high for 16 cycles starting within 2 cycles, and ``feat_ready`` rises within
-2 cycles. ``scan_en`` must be low throughout, because scan flops have no
-reset of their own.
+The interface specification (Reset) gives the cycles, counted from the
+first cycle with ``rst_n`` low and the first with it high again, in which the
+outputs fall, weight beats are dropped, the credit grant comes and
+``feat_ready`` rises. Every clock gate is held open so that gated registers
+see the reset. The reset empties the pipelines, the weight FIFO, the credit
+counter and the packet decoders and clears the configuration registers, but
+not the SRAMs. ``scan_en`` must be low throughout, because scan flops have
+no reset of their own.
 
 Weight credits
 --------------
@@ -260,8 +258,10 @@ throughput but never a beat, since the source sends only with a credit. The
 source needs no skid buffer of its own, because the block's FIFO is the
 skid for the beats in flight.
 
-All sixteen blocks must be reset together. A block reset alone drops its FIFO
-and its frame, and the shared stream cannot resume.
+All sixteen blocks must be reset together, and the broadcast and credit
+stages between them and the source must be cleared by the same reset
+(interface specification, Credit protocol). A block reset alone drops its
+FIFO and its frame, and the shared stream cannot resume.
 
 Scan
 ----

@@ -27,11 +27,13 @@ Weight broadcast
 
 One weight source feeds all sixteen blocks from the north, through a
 broadcast tree that spans the accelerator. That tree is why the weight port's
-budget is 650 ps in both directions. The source keeps one credit count per
-block, starting at zero after reset, and sends a beat only when every block
-holds a credit. Each block grants 16 credits after reset and one more for each
-beat that it pops, within 3 cycles of the pop, so a skid of 16 beats per block
-covers the round trip.
+budget is 650 ps in both directions. Its stages, and the credit stages back
+to the source, are cleared by the blocks' reset (interface specification,
+Credit protocol). The source keeps one credit count per block, starting at
+zero after reset, and sends a beat only when every block holds a credit.
+Each block grants 16 credits after reset and one more for each beat that it
+pops, within 3 cycles of the pop, so a skid of 16 beats per block covers the
+round trip.
 
 Because every block consumes the same beat sequence and a FIFO holds at most
 16 beats, no block runs more than 16 array cycles ahead of another. This keeps

@@ -115,11 +115,12 @@ order. Bytes for pixels x >= W are stored as sent. The first iteration starts
 once the last context beat has been accepted.
 
 ``feat_ready`` is high only between frames: from the end of reset (see
-Reset) until the last beat of the context packet, and again once the last
-iteration's hidden state has been sent on ``hid_``. It is low while any
-iteration of the frame is running, so a load for the next frame waits at the
-port and never overwrites the hidden state or context that the running frame
-still reads.
+Reset) until the last beat of the context packet, and again from the fourth
+cycle after the last ``hid_`` beat of the frame has moved. Within that window
+it may be low between beats (the port takes four beats in five cycles). It is
+low while any iteration of the frame is running, so a load for the next frame
+waits at the port and never overwrites the hidden state or context that the
+running frame still reads.
 
 What one iteration computes
 ---------------------------
@@ -216,15 +217,16 @@ Iteration order
 Each iteration goes through these phases, and all sixteen blocks of a frame
 follow the same phases because they share one weight stream.
 
-1. Encoder, rows 0 to HT-1. It waits for each row's correlation packet. While
-   it runs, the block also sends the previous iteration's hidden state on
-   ``hid_`` (no hidden state is sent before the first iteration).
+1. Encoder, rows 0 to HT-1. It waits for each row's correlation packet. The
+   previous iteration's hidden state may still be leaving on ``hid_`` (see
+   Hidden-state port).
 2. Horizontal halo exchange: the block sends its column halos on
    ``halo_out_`` and accepts the neighbours' on ``halo_in_``, in parallel. It
-   starts once the encoder's results and the previous ``hid_`` packet are
-   complete.
+   starts once the encoder's last weight beat has been popped and the
+   previous ``hid_`` packet is complete.
 3. Horizontal pass: for each row y, ZR(y) then Q(y).
-4. Vertical halo exchange, as in step 2 with row halos.
+4. Vertical halo exchange, as in step 2 with row halos. It starts once the
+   horizontal pass's last weight beat has been popped.
 5. Vertical pass: ZR(0), ZR(1), ZR(2), Q(0), ZR(3), Q(1), and so on, ZR two
    rows ahead of Q, ending with Q(HT-3), Q(HT-2), Q(HT-1).
 6. After the last iteration the block sends the final hidden state on
@@ -278,10 +280,14 @@ source then never holds more than 16 credits, and once the block stops
 consuming (for example while it waits on halos) the source's count returns to
 16 within 3 cycles of the last pop.
 
-All sixteen blocks and the weight source share one reset. A reset of one block
-alone empties its FIFO and takes it back to the start of a frame, while the
-source and the other blocks go on. The shared stream then cannot resume until
-the group is reset together.
+All sixteen blocks and the weight source share one reset. The broadcast and
+credit stages between the source and the blocks are cleared by the same
+reset, so that no beat sent before it reaches ``wt_data`` after cycle H+2,
+and no credit given before it reaches the source after the source leaves
+reset (cycles as in Reset). A reset of one block alone empties its FIFO and
+takes it back to the start of a frame, while the source and the other blocks
+go on. The shared stream then cannot resume until the group is reset
+together.
 
 Correlation port
 ----------------
@@ -349,36 +355,41 @@ Hidden-state port
 After each iteration the block sends one packet on ``hid_``: a header with
 the iteration number (0 for the first) in bits 3:0 and bit 4 set for the
 frame's last iteration, then channel 0 rows 0 to HT-1, channel 1, and so on to
-channel 31. Bytes for x >= W are sent as zero. The packet of iteration k is
-sent during the encoder of iteration k+1, or after the vertical pass for the
-last iteration, and the block does not start the next horizontal pass before
-it has been sent.
+channel 31. Bytes for x >= W are sent as zero. The packet of iteration k
+starts once its vertical pass has ended, without waiting for the next
+iteration's correlation rows, and the block does not start the next
+horizontal pass before it has been sent.
 
 Reset
 -----
 
-``rst_n`` is registered at the port and passed through a two-stage reset tree,
-so the block's logic is in reset from the third rising edge after ``rst_n`` is
-first sampled low until the third edge after it is first sampled high. The
-minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low. It empties every
-pipeline, the weight FIFO, the credit counter and every packet decoder, clears
-the configuration registers, and opens every clock gate so that gated
-registers see their reset.
+``rst_n`` is registered at the port and passed through a two-stage reset
+tree. The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low. The
+reset empties every pipeline, the weight FIFO, the credit counter and every
+packet decoder, clears the configuration registers, and opens every clock
+gate so that gated registers see their reset.
 
-While the logic is in reset and in the cycle after, every ready and valid
-output and ``wt_credit`` are low. No port accepts a beat while the logic
-behind it is in reset. After reset:
+The table counts cycles from L, the first cycle with ``rst_n`` low, and H,
+the first cycle with ``rst_n`` high again, for a reset of at least 4 cycles.
 
-=================== =======================================================
-output              behaviour
-=================== =======================================================
-``wt_credit``       high for 16 cycles, starting within 2 cycles of the end of reset
-``feat_ready``      high from within 2 cycles of the end of reset
-``corr_ready``      low until a frame's encoder starts
-``halo_in_ready``   low until a halo exchange starts
-``halo_out_valid``  low until a halo exchange starts
-``hid_valid``       low until an iteration ends
-=================== =======================================================
+==================================== ===========================================
+cycle                                at the ports
+==================================== ===========================================
+up to L+3                            outputs as before the reset (ready and
+                                     valid outputs and ``wt_credit`` may still
+                                     be high in L+3)
+L+4 to H+4                           every ready and valid output and
+                                     ``wt_credit`` low
+L+4 to H+2                           a beat on ``wt_data`` is dropped
+from H+3                             a beat on ``wt_data`` is taken into the FIFO
+H+5 to H+20                          ``wt_credit`` high, granting 16 credits
+H+5                                  ``feat_ready`` rises (see Frame load)
+==================================== ===========================================
+
+A beat that moves before cycle L+4 belongs to the abandoned frame. The weight
+source counts credits from cycle H+5. After reset ``corr_ready`` stays low
+until a frame's encoder starts, ``halo_in_ready`` and ``halo_out_valid`` until
+a halo exchange starts, and ``hid_valid`` until an iteration ends.
 
 A source may present a beat in the first cycle after ``rst_n`` rises. It moves
 when the ready allows. A reset in mid-frame abandons the frame: packets that
@@ -397,11 +408,37 @@ outcome is fixed as follows, and none of the cases can be seen at the ports.
   were produced.
 - Port writes (feature load into H and F, correlation into G, halos into A)
   and port reads (``hid_`` and ``halo_out_`` from H and F) take cycles that no
-  window read or write-back uses. Their order against write-back is free,
-  because no phase lets a port and write-back touch the same word.
+  window read or write-back uses. Their order against write-back follows
+  from the bounds below.
 - The requantizer serves one result at a time in production order.
 
-A word written by the write-back unit is always written before any later
-window read of the same word, because each layer's results are written within
-512 cycles of its last MAC cycle and the layers are ordered so that no read
-comes sooner (the r blocks of ZR come first, so Q finds g complete).
+The next phase can start two cycles after a phase's last weight pop, while
+the write-back of the last block goes on. Write-back ends within 120 cycles
+of the phase's last weight pop, because the first of the last block's eight
+rows is written about 30 cycles after the pop and each further
+read-modify-write takes 12 cycles. The nearest read that it must precede
+comes about 200 cycles after that pop. The last block writes h channels 24
+to 31 (m channels 8 to 15 after the encoder), and every reader takes the
+channels in order:
+
+- With no vertical exchange, the vertical pass starts at once, and its first
+  block reads input channel i of rows 0 to 2 about 8i cycles after the pop.
+  For HT of 2 or 3 that includes channel 24 of the last row, read about
+  200 cycles after the pop.
+- The ``hid_`` packet starts 8 cycles after the pop with channel 0, so
+  channel 24 of the last row follows at least 49 words (196 beats) later.
+- A halo stream sends at least 200 beats before it reaches those channels:
+  two row-halo words of five beats for each earlier channel in the vertical
+  exchange, and one column-halo word for each of the 40 channels ahead of m
+  channel 8 in the horizontal one.
+- The horizontal pass never starts on the encoder's last row, because ZR(0)
+  reads row 0 only and HT is at least 2.
+
+So every word that write-back writes is written before any later read of it
+by a window, by ``hid_`` or by ``halo_out_``. Within a pass the r blocks of
+ZR come first, so Q finds g complete more than 2,000 cycles after its last
+write. The one port write that can meet write-back is the correlation port's
+write of an encoder's first row, which goes into G words that may still hold
+z of the vertical pass's last row. The combine reads those z words within 120
+cycles of the pop, and at four beats in five cycles the port cannot write
+word 24 of the row before about 130 cycles after it.

@@ -114,13 +114,28 @@ total                                                                   1,196,54
 ======================================================== ============== ==========
 
 That is 1,558 cycles per pixel. ``COLUMNS`` 6 and 7 take 6/4 and 5/4 as long.
-On top come the halo exchanges (about 1,300 cycles each for a full tile, one
-beat per cycle in and out), the first correlation row of each iteration (about
-210 cycles) and the write-back drain at the end of each phase (under 200
-cycles). Together they add roughly 4 cycles per pixel on a full tile. On the
-32 x 4 tile of the workload run the same fixed costs add about 20 cycles per
-pixel, which is why that run is held to the specification's limit of 1,600
-and not to 1,558.
+On top come three fixed costs per iteration, measured with sources and sinks
+that never stall (run sim-01):
+
+- The first correlation row. The port takes four beats in five cycles (205
+  beats in 253 cycles), so the encoder's first weight credit comes 267 to 269
+  cycles after the row's first beat.
+- The vertical halo exchange, 1,280 beats each way in 1,280 cycles on a tile
+  with four neighbours, whatever its size.
+- The horizontal halo exchange. ``halo_in_`` takes its 1,280 beats in 1,280
+  cycles, but ``halo_out_`` needs 3,826 cycles for its 1,280 beats on a
+  full tile (3,058 on a 6 x 17 tile, and 894 for the 640 beats of the
+  32 x 4 workload tile). A column-halo word gathers two bytes from each of up to 16
+  rows with one SRAM read per row, and the reads of the next word wait until
+  the previous word has left the assembly register, so ``halo_out_`` sends
+  about one beat in three cycles on a 24-row tile.
+
+The write-back of a phase's last block overlaps the next phase and costs
+nothing here. On a full tile the iteration takes 5,420 cycles more than the
+array's 1,196,544, or 7.1 cycles per pixel. On the 32 x 4 tile of the
+workload run the same costs add 2,476 cycles to the first iteration, or 19.3
+cycles per pixel, which is why that run is held to the specification's limit
+of 1,600 and not to 1,558.
 
 Memories
 --------
@@ -152,9 +167,11 @@ An input port never writes an SRAM that the running phase still reads:
 ``halo_in_ready`` is high only during a halo exchange, ``corr_ready`` only
 while the current encoder needs rows, and ``feat_ready`` only between frames.
 Write-back is in production order, and in ZR the four r blocks come before the
-four z blocks. Q(y) then finds g complete more than 2,000 array cycles after
-its last write, while each block's results are written within about 200
-cycles of its last MAC cycle.
+four z blocks, so Q(y) finds g complete more than 2,000 array cycles after
+its last write. The bounds that keep every write-back write ahead of the
+later reads of the same word, by windows and by the ``hid_`` and
+``halo_out_`` streams, are given once, in the interface specification
+(Shared memories and resources).
 
 Clocks, reset, scan and gating
 ------------------------------

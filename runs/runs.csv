@@ -36,3 +36,4 @@ shift-01,2026-12-26,2a07325+,timing of route-07b with scan_en free in the shift 
 cts-05,2026-12-26,8d0adb1+,tree stage to release 1.1's clock plan (9 tries; try 9: register mean 414.1 ps at SS against 517.1; clock above the gates 1.571 mW at idle against 1.648 (estimates)),-3.8,-23.2,-2.5,-,-,-,-
 route-08,2026-12-26,1d1c1e3+,global route of cts-05 try 8 with the rebalance holding the mean: stopped in repair (east branches 145 ps late),-,-,-,-,-,-,-
 eco-04,2026-12-26,c450a90+,incremental ECO and touch-up routes on copies of the release build (touch-up: 1,090 nets; ECO: 8,459 nets; 0 violations),-,-,-,-,0,-,-
+sim-01,2026-12-26,12fef28,RTL simulation with port and SRAM event logs (nine long-bench cases at COLUMNS 6 to 10; 45 of 45 BENCH PASS; write-back at most 118 cycles after a phase's last pop against a nearest read at 200),-,-,-,-,-,-,-
