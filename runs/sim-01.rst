@@ -47,14 +47,14 @@ horizontal exchange, ``halo_in_``   about 1,300  1,280 beats in 1,280 cycles
 horizontal exchange, ``halo_out_``  about 1,300  1,280 beats in 3,826 cycles (phase 3,847)
 vertical exchange                   about 1,300  1,280 beats in 1,280 cycles (phase 1,286)
 first correlation row               about 210    267 cycles to the first credit (269 in
-                                                 later iterations)
+                                                 a frame's second iteration)
 write-back drain                    under 200    none (overlaps the next phase)
 fixed cost per full-tile pixel      about 4      7.1 (5,420 cycles)
 fixed cost per workload pixel       about 20     19.3 (2,476 cycles, first iteration)
 =================================== ============ ==========================================
 
-The 5,420 cycles are 269 in the encoder before its first pop, 3,847 and
-1,286 in the two exchanges, and 18 at the starts of the two passes.
+The 5,420 cycles are 269 cycles of the encoder without a pop, 3,847 and
+1,286 in the two exchanges, and 18 cycles of the two passes without a pop.
 ``halo_out_`` gives 3,058 cycles for 1,280 beats on the 6 x 17 tile of
 ``config`` and 894 cycles for 640 beats on the 32 x 4 workload tile. The
 stream reads one row per SRAM access to build a column-halo word, and
