@@ -53,7 +53,7 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $(STAMPS)/cts NUM_CORES=$(NUM_CORES) $(ROUTE_COMMON) flow/scripts/global_route.tcl flow/scripts/released.tcl \
 	  flow/scripts/clock_rebalance.tcl flow/scripts/clock_tree_map.tcl constraints/heron_gru_func.sdc
 $(STAMPS)/grt_check: $(STAMPS)/grt FORCE
-	@$(STAMP) $@ $(STAMPS)/grt $(ROUTE_COMMON) flow/scripts/grt_check.tcl constraints/heron_gru_func.sdc
+	@$(STAMP) $@ $(STAMPS)/grt $(ROUTE_COMMON) flow/scripts/grt_check.tcl flow/scripts/entry_check.sh constraints/heron_gru_func.sdc
 $(STAMPS)/drt: $(STAMPS)/grt FORCE
 	@$(STAMP) $@ $(STAMPS)/grt ROUTE_CORES=$(ROUTE_CORES) $(ROUTE_COMMON) flow/scripts/detailed_route.tcl
 # The ECO's three sessions have a stamp each, so that a change to one of
@@ -124,19 +124,26 @@ $(FLOW)/6_cts.odb: $(STAMPS)/cts $(FLOW)/5_place.odb
 route: $(FLOW)/7_route.odb
 $(FLOW)/7_1_grt.odb: $(STAMPS)/grt $(FLOW)/6_cts.odb
 	$(RUN) $(LOGS)/7_1_global_route.log flow/scripts/global_route.tcl
-# Entry check for detailed routing: the clock on the router's parasitics,
-# one session a corner
+# Entry check for detailed routing: the clock on the router's parasitics
+# against the aims in flow/settings_route.tcl, one session a corner. A
+# session that fails, a corner without its report or a row that reads
+# neither pass nor FAIL stops the flow. A row that misses its aim is
+# listed as a miss (here and in make signoff's summary) and detailed
+# routing goes on: the touch-up ECO works on the clock after routing, and
+# sign-off judges the routed block. make grt-check fails on any miss.
+# Detailed routing waits for the check but is not redone when only the
+# check is.
 ENTRY_CHECK := $(FLOW)/reports/route/entry_check.csv
+ENTRY_PARTS := $(foreach corner,SS TT FF,$(FLOW)/reports/route/entry_$(corner).csv)
 $(ENTRY_CHECK): $(STAMPS)/grt_check $(FLOW)/7_1_grt.odb
+	rm -f $@ $(ENTRY_PARTS)
 	for corner in SS TT FF; do \
 	  GRT_CHECK_CORNER=$$corner $(RUN) $(LOGS)/7_1_grt_check_$$corner.log flow/scripts/grt_check.tcl || exit 1; \
 	done
-	cat $(FLOW)/reports/route/entry_SS.csv > $@.part
-	tail -n +2 -q $(FLOW)/reports/route/entry_TT.csv $(FLOW)/reports/route/entry_FF.csv >> $@.part
-	@if grep ',FAIL$$' $@.part; then echo "FAIL: entry check for detailed routing, see $@.part"; exit 1; fi
-	mv $@.part $@
+	flow/scripts/entry_check.sh merge $@ $(ENTRY_PARTS)
 grt-check: $(ENTRY_CHECK)
-$(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb $(ENTRY_CHECK)
+	flow/scripts/entry_check.sh gate $<
+$(FLOW)/7_route.odb: $(STAMPS)/drt $(FLOW)/7_1_grt.odb | $(ENTRY_CHECK)
 	$(RUN_ROUTE) $(LOGS)/7_2_detailed_route.log flow/scripts/detailed_route.tcl
 
 eco: $(FLOW)/7_3_eco.odb

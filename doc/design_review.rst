@@ -197,6 +197,13 @@ own. The plan was read against the same questions as the first one before
 any run, and the cases below were worked through on paper and then on the
 first tree runs.
 
+The flow does not build this tree (doc/plan.rst, Clock tree planned for
+release 1.1): its east-edge branches came about 145 ps late at global
+route (run route-08), so the fixes of C1 to C8 are not in the flow. The
+entry check of C6 and C7 runs on release 1.0's tree, where a missed row is
+listed and detailed routing goes on. The power windows by part of C9 are in
+``make signoff``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 27 20

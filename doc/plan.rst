@@ -381,8 +381,39 @@ parasitics read back from SPEF over a placement estimate, so that new
 buffers are routed together after the repair rather than one at a time
 (4 minutes instead of about 45 in route-04).
 
-Clock tree for release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Entry check for detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After global route, one session a corner measures the clock on the
+router's parasitics at SS, TT and FF (``make grt-check``,
+``flow/scripts/grt_check.tcl``) against these aims, which are tighter
+than the sign-off limits (``flow/settings_route.tcl``):
+
+=============================== ======================================
+figure                          aim
+=============================== ======================================
+register skew at SS             under 100 ps
+port registers off the mean     30 ps at SS, TT and FF
+clock-pin slew at TT            45 ps
+SRAM clock lead, per SRAM       at least 35 ps at FF, at most 120 ps
+                                at SS
+=============================== ======================================
+
+The tree above misses eight rows (run route-08, on release 1.0's global route: register
+skew 164.0 ps at SS, port registers up to 71.8 ps off the mean, clock-pin
+slew 83.3 ps at TT, SRAM leads of 144.3 ps at SS and 30.1 ps at FF).
+``make route`` lists each missed row and goes on to detailed routing,
+since the touch-up ECO mends the clock after routing; ``make signoff``
+lists them again in its summary, and ``make grt-check`` fails on them. A
+session that fails, or a corner without rows, stops the flow.
+
+Clock tree planned for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow does not build this tree. In run route-08 its east-edge branches
+came about 145 ps after the register mean on the router's parasitics, so
+the register skew at SS would stay near 175 ps, and no global route of it
+has passed the entry check.
 
 Release 1.0's tree reached its registers 560 ps after the clock pin at SS
 on average, with 155 ps between the first and the last, and it ran 1.34 mW
@@ -408,8 +439,7 @@ them gets shorter instead:
   as before, and the rebalance at global route raises the early branches
   only to the register mean, so that the SRAM clocks and the port
   registers keep the offsets they were hung at.
-- An entry check ahead of detailed routing (``make grt-check``, one
-  session a corner on the router's parasitics) holds the figures below.
+- The entry check above holds the figures below.
 
 The insertion aim comes from the two-level path with the stage delays that
 a BUFx12f and an ICGx1 show at SS on placement parasitics:

@@ -2,18 +2,6 @@
 # flow/settings.tcl so that a change here does not redo placement.
 
 # Clock tree
-# Clones of each root clock gate, one for each group of its gates and
-# one for each group of its registers
-set root_clone_groups 4
-set root_register_groups 2
-# Drivers of the root gates, each for one group of them
-set root_driver_groups 4
-# A clock gate moves to the earliest ungated tree net within this reach,
-# counting this much wire delay at SS per um, and each net takes at most
-# this many gates
-set gate_tap_reach 25.0
-set gate_tap_wire_ps 0.4
-set gate_tap_loads 3
 set cts_root_buf BUFx12f_ASAP7_75t_L
 set cts_bufs {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_wire_layer M5
@@ -34,27 +22,17 @@ set clock_pin_slew_aim 45.0
 # clock_balance_threshold ps early; a chain behind a clock gate ends in
 # clock_balance_drive_cell, which drives the gate's loads
 set clock_balance_pct 99
-# At global route the early branches are raised to the register mean, so
-# that the SRAM clocks and port registers keep the offsets they were hung at
-set grt_balance_target mean
 set clock_balance_threshold 12.0
 set clock_balance_stage_ps 22.0
 set clock_balance_rounds 4
 set clock_balance_delay_cell BUFx2_ASAP7_75t_L
-# Each long delay cell stands for this many stages. Run cts-05's try 8 put
-# 624 BUFx2 stages on the free clock, 0.78 mW at idle on placement
-# parasitics.
-set clock_balance_long_cell HB4xp67_ASAP7_75t_L
-set clock_balance_long_stages 3
 set clock_balance_drive_cell BUFx4_ASAP7_75t_L
 set sram_clock_lead 35.0
-# The SRAM clocks are hung this far ahead at FF, so that the taps' steps of
-# about 15 ps leave each of them at least sram_clock_lead ahead (run cts-05:
-# 20 to 58 ps when hung at 35 ps)
-set sram_lead_target 45.0
 # Entry check for detailed routing (flow/scripts/grt_check.tcl): the SRAM
 # clocks at most this far ahead at SS, the port registers within
-# port_offset_aim of the mean at every corner, and the register skew at SS
+# port_offset_aim of the mean at every corner, and the register skew at SS.
+# These are aims for the router's parasitics, tighter than sign-off's
+# limits; a row that misses one is listed and detailed routing goes on.
 set sram_lead_max_ss 120.0
 set port_offset_aim 30.0
 set register_skew_aim 100.0

@@ -7,7 +7,8 @@ byte route-07's), each by hand through ``flow/scripts/run_stage.sh`` with 4
 threads in a scratch copy of the checkout, changing one thing at a time
 towards the plan in doc/plan.rst (clock tree for release 1.1). Figures are
 register arrivals at SS on placement parasitics with M5 clock wires, from
-the stage's own log.
+the stage's own log. The flow does not build this tree: it builds release
+1.0's (doc/plan.rst, Clock tree planned for release 1.1).
 
 ======= ============================================= ========== ========== ==========
 try     change                                        built,     balanced   hold at

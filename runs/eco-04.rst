@@ -7,7 +7,9 @@ route sessions, because routing only the changed nets had stalled at about
 run finds the cause and makes both route sessions incremental. We ran
 every session by hand in a scratch checkout, on copies of the databases of
 the release build (route-06's route and ECO, route-07's touch-up repair),
-with 8 threads and one router session at a time. The trials ran openroad
+with 8 threads and one router session at a time. The flow does not use
+these route sessions: its ECO and touch-up route the whole block again, as
+in release 1.0, since neither route below went through sign-off. The trials ran openroad
 on short scripts of their own. The final runs went through
 ``flow/scripts/run_stage.sh`` with the changed flow scripts.
 

@@ -71,8 +71,9 @@ SRAM lead, most (ps)           144.3    94.4     65.0     120 at SS
 The failing rows are the register skew at SS, the port registers at all
 three corners, the clock-pin slew at TT, the SRAM lead of g_memory[0] at SS
 (144.3 ps) and those of g_memory[5] and g_memory[6] at FF (31.3 and
-30.1 ps). ``make grt-check`` runs the three sessions and stops the flow
-ahead of detailed routing on any failing row.
+30.1 ps). ``make grt-check`` runs the three sessions and fails on any
+failing row; within ``make route`` such a row is listed as a miss and
+detailed routing goes on.
 
 Second try: clock nets on M6 and M7
 -----------------------------------

@@ -43,6 +43,25 @@ mkdir -p "$out/no_views"
 expect_failure scan_en_report "run make views first" env SCAN_EN_VIEWS=$out/no_views NUM_CORES=2 \
   flow/scripts/run_stage.sh "$out/scan_en_report_run.log" flow/scripts/report_scan_en.tcl
 
+# entry check for detailed routing: readable reports with missed rows are
+# listed and the flow goes on, the gate fails on them, and a corner without
+# rows, an unread row or a missing report stops the flow
+cases=tests/cases/entry_check
+if flow/scripts/entry_check.sh merge "$out/entry.csv" $cases/SS.csv $cases/TT.csv $cases/FF.csv > "$out/entry_merge.log" 2>&1 &&
+   [ "$(grep -c ',FAIL$' "$out/entry_merge.log")" -eq 5 ] && grep -q '^MISS: entry check' "$out/entry_merge.log"; then
+  echo "PASS entry_check_merge"
+else
+  echo "FAIL entry_check_merge: missed rows not listed, see $out/entry_merge.log"
+  status=1
+fi
+expect_failure entry_check_gate "FAIL: entry check for detailed routing" flow/scripts/entry_check.sh gate "$out/entry.csv"
+expect_failure entry_check_empty "no entry check row at FF" \
+  flow/scripts/entry_check.sh merge "$out/entry_empty.csv" $cases/SS.csv $cases/TT.csv $cases/FF_empty.csv
+expect_failure entry_check_unread "unread rows" \
+  flow/scripts/entry_check.sh merge "$out/entry_unread.csv" $cases/SS.csv $cases/TT.csv $cases/FF_unread.csv
+expect_failure entry_check_missing "no entry check report" \
+  flow/scripts/entry_check.sh merge "$out/entry_missing.csv" $cases/SS.csv $cases/TT.csv $cases/FF_none.csv
+
 # scan shift on a netlist with one SI tied low
 expect_failure scan_shift "trace FAIL, shift FAIL" bash tests/scan/cut_chain.sh
 

@@ -36,6 +36,16 @@ step layout env NUM_CORES=4 flow/scripts/run_stage.sh "$out/report_layout.log" f
 step scan_en env NUM_CORES=4 flow/scripts/run_stage.sh "$out/report_scan_en.log" flow/scripts/report_scan_en.tcl
 step power env POWER_JOBS=4 bash scripts/power_ratio.sh
 
+# The entry check for detailed routing measures the clock on the router's
+# parasitics against aims tighter than sign-off's limits; a row that
+# missed its aim did not stop the flow and is listed here as a miss
+entry=build/flow/reports/route/entry_check.csv
+if [ -f "$entry" ]; then
+  grep ',FAIL$' "$entry" | sed 's/^/MISS entry_check /' >> "$summary"
+else
+  echo "FAIL entry_check: no $entry" >> "$summary"
+fi
+
 wait "$command_pid"
 grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1 >> "$summary"
 cat "$summary"

@@ -30,15 +30,8 @@ proc rebalance_routed {corner target_pct threshold stage_ps rounds delay_cell dr
   clock_tree_map::build clk
   set arrivals [clock_tree_map::arrivals]
   clock_tree_map::report_spread "routed tree" $arrivals {SS FF}
-  # A target of "mean" holds the register mean that the tree stage hung
-  # the SRAM clocks and the port registers against
-  if {$target_pct eq "mean"} {
-    set target [lindex [clock_tree_map::spread $arrivals $corner] 1]
-    puts [format "clock rebalance: target %.1f ps at %s, the register mean" $target $corner]
-  } else {
-    set target [lindex [clock_tree_map::spread $arrivals $corner 1 $target_pct] 4]
-    puts [format "clock rebalance: target %.1f ps at %s, the %s %% point" $target $corner $target_pct]
-  }
+  set target [lindex [clock_tree_map::spread $arrivals $corner 1 $target_pct] 4]
+  puts [format "clock rebalance: target %.1f ps at %s, the %s %% point" $target $corner $target_pct]
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     set summary [clock_tree_map::summarize $arrivals [list $corner]]
@@ -56,7 +49,5 @@ proc rebalance_routed {corner target_pct threshold stage_ps rounds delay_cell dr
     puts [format "clock rebalance round %d: %d branches, %d stages" $round [llength $pads] $added]
     clock_tree_map::report_spread "  after round $round" $arrivals {SS FF}
   }
-  lassign [clock_tree_map::stage_split] free gated
-  puts "balancing stages after the rebalance: $free on the free clock, $gated behind gates"
   return $total
 }

@@ -221,45 +221,9 @@ namespace eval clock_tree_map {
     return $removed
   }
 
-  # Balancing stages on the free clock and behind gates, from the last build
-  proc stage_split {} {
-    variable nodes
-    set free 0
-    set gated 0
-    dict for {name node} $nodes {
-      set driver [dict get $node driver]
-      if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} continue
-      if {[dict get $node gates]} { incr gated } else { incr free }
-    }
-    return [list $free $gated]
-  }
-
-  # Whether a node's subtree holds a clock gate
-  proc gate_below {name} {
-    variable nodes
-    variable gated
-    if {[dict exists $gated $name]} { return [dict get $gated $name] }
-    set found 0
-    foreach child [dict get $nodes $name children] {
-      set driver [dict get $nodes $child driver]
-      if {[is_gate [$driver getMaster]] || [gate_below $child]} {
-        set found 1
-        break
-      }
-    }
-    dict set gated $name $found
-    return $found
-  }
-
-  # Stages go behind a gate or ahead of a buffer whose subtree has no gate,
-  # never above a gate: a stage there runs in every cycle for registers that
-  # are clocked in few (run cts-05: 504 stages above the gates took 0.68 mW
-  # at idle).
   proc plan_pads {summary corner target threshold stage_ps} {
     variable nodes
     variable root
-    variable gated
-    set gated [dict create]
     set pads {}
     set stack [list [list $root 0.0]]
     while {[llength $stack]} {
@@ -269,7 +233,7 @@ namespace eval clock_tree_map {
       if {!$count} continue
       set latest [lindex [dict get $figures $corner] 2]
       set node [dict get $nodes $name]
-      set eligible [expr {$name ne $root && ([is_gate [[dict get $node driver] getMaster]] || ![gate_below $name])}]
+      set eligible [expr {$name ne $root}]
       set early [expr {$target - $latest - $above}]
       if {$eligible && $early >= $threshold} {
         set stages [expr {int(($early + $stage_ps / 3.0) / $stage_ps)}]
@@ -285,12 +249,12 @@ namespace eval clock_tree_map {
     return $pads
   }
 
-  # A chain of cells, one for each master in turn: the first one's input on
-  # net, the last one's output on a new net, each placed at x y
-  proc chain {block net masters x y prefix} {
+  # A chain of stages: the first stage's input on net, the last one's output
+  # on a new net, each placed at x y
+  proc chain {block net stages delay_master last_master x y prefix} {
     set head $net
-    set index 0
-    foreach master $masters {
+    for {set index 0} {$index < $stages} {incr index} {
+      set master [expr {$index == $stages - 1 ? $last_master : $delay_master}]
       set inst [odb::dbInst_create $block $master ${prefix}_$index]
       set out [odb::dbNet_create $block ${prefix}_${index}_net]
       $out setSigType CLOCK
@@ -299,65 +263,42 @@ namespace eval clock_tree_map {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       set head $out
-      incr index
     }
     return $head
-  }
-
-  # Long delay cells, each standing for long_stages stages, take the bulk of
-  # a chain and the small stages the rest. A long cell took 60 ps at SS
-  # where a stage took 22, for about the same power each.
-  variable long_cell ""
-  variable long_stages 1
-  proc use_long_delay {cell stages} {
-    variable long_cell
-    variable long_stages
-    set long_cell $cell
-    set long_stages $stages
   }
 
   proc insert_pads {pads delay_cell drive_cell} {
     variable nodes
     variable pad_count
-    variable long_cell
-    variable long_stages
     if {![info exists pad_count]} { set pad_count 0 }
     set block [ord::get_db_block]
     set delay_master [[ord::get_db] findMaster $delay_cell]
     set drive_master [[ord::get_db] findMaster $drive_cell]
-    set long_master $delay_master
-    if {$long_cell ne ""} { set long_master [[ord::get_db] findMaster $long_cell] }
     set added 0
     foreach pad $pads {
       lassign $pad name stages
       set driver [dict get $nodes $name driver]
-      set gated [is_gate [$driver getMaster]]
-      set delay_stages [expr {$stages - $gated}]
-      set masters [concat [lrepeat [expr {$delay_stages / $long_stages}] $long_master] \
-        [lrepeat [expr {$delay_stages % $long_stages}] $delay_master]]
       set net [$block findNet $name]
       lassign [$driver getLocation] x y
       set prefix clock_balance_[incr pad_count]
-      if {$gated} {
-        # Behind the gate: the loads move to the chain's end, whose last
-        # cell drives them
-        lappend masters $drive_master
+      if {[is_gate [$driver getMaster]]} {
+        # Behind the gate: the loads move to the chain's end
         set loads [lmap iterm [$net getITerms] {
           if {![$iterm isInputSignal]} continue
           set iterm
         }]
         foreach iterm $loads { $iterm disconnect }
-        set end [chain $block $net $masters $x $y $prefix]
+        set end [chain $block $net $stages $delay_master $drive_master $x $y $prefix]
         foreach iterm $loads { $iterm connect $end }
       } else {
         # Ahead of the buffer that drives the branch
         set input [$driver findITerm A]
         set parent [$input getNet]
         $input disconnect
-        set end [chain $block $parent $masters $x $y $prefix]
+        set end [chain $block $parent $stages $delay_master $delay_master $x $y $prefix]
         $input connect $end
       }
-      incr added [llength $masters]
+      incr added $stages
     }
     return $added
   }

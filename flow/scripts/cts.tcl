@@ -3,7 +3,7 @@
 # The tree builder gets the registers and clock gates alone. The SRAMs'
 # clock pins are taken off the net first and hung on the built tree, each
 # behind a buffer of its own, at the point whose arrival lies about
-# sram_lead_target ahead of the registers' mean (doc/plan.rst, timing plan).
+# sram_clock_lead ahead of the registers' mean (doc/plan.rst, timing plan).
 # The constraints are then read again with the tree built, so that the port
 # budgets count from the mean arrival, and setup and hold are repaired at
 # the slow and fast corners.
@@ -31,145 +31,6 @@ foreach inst [$block getInsts] {
 if {[llength $srams] != 8} { error "expected 8 SRAMs, found [llength $srams]" }
 puts "SRAM clock pins taken off [$clock_net getName]: [llength $srams]"
 
-# Root gates: a clock gate that drives other clock gates (the MAC array's
-# issue, product, sum and bank roots). Each is cloned once for every group
-# of its loads, from the same enable, test enable and clock, and placed at
-# its group's centre. A single root in the middle of the array put a tree
-# of its own across all eight lanes between the two levels of gates.
-# Nets reached from the given ones through buffers and inverters alone
-proc ungated_nets {nets} {
-  set found {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} continue
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL"} { lappend nets $next }
-    }
-  }
-  return $found
-}
-
-proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
-proc load_groups {iterms count} {
-  set points [lmap iterm $iterms { lrange [$iterm getAvgXY] 1 2 }]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $points {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
-  }
-  set centre [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-
-  # Seeds by farthest point, from the load farthest from the centre
-  set seeds [list [lindex [lsort -real -decreasing -index 1 \
-    [lmap point $points { list $point [distance $point $centre] }]] 0 0]]
-  while {[llength $seeds] < $count} {
-    set best ""
-    set best_distance -1
-    foreach point $points {
-      set nearest [tcl::mathfunc::min {*}[lmap seed $seeds { distance $point $seed }]]
-      if {$nearest > $best_distance} {
-        set best_distance $nearest
-        set best $point
-      }
-    }
-    lappend seeds $best
-  }
-
-  # k-means on Manhattan distance
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set members [lrepeat $count {}]
-    set index 0
-    foreach point $points {
-      set distances [lmap seed $seeds { distance $point $seed }]
-      set group [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-      lset members $group [concat [lindex $members $group] $index]
-      incr index
-    }
-    set moved 0
-    for {set group 0} {$group < $count} {incr group} {
-      set indices [lindex $members $group]
-      if {![llength $indices]} continue
-      set xs [lmap i $indices { lindex $points $i 0 }]
-      set ys [lmap i $indices { lindex $points $i 1 }]
-      set seed [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
-        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
-      if {[distance $seed [lindex $seeds $group]] > 1} { set moved 1 }
-      lset seeds $group $seed
-    }
-    if {!$moved} break
-  }
-  set groups {}
-  for {set group 0} {$group < $count} {incr group} {
-    set indices [lindex $members $group]
-    if {![llength $indices]} continue
-    lappend groups [list [lindex $seeds $group] [lmap i $indices { lindex $iterms $i }]]
-  }
-  return $groups
-}
-
-set clones 0
-set root_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL"} continue
-  set gate_loads {}
-  set register_loads {}
-  foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gate_loads $iterm
-    } else {
-      lappend register_loads $iterm
-    }
-  }
-  if {![llength $gate_loads]} continue
-
-  # Registers on a root gate get clones of their own. Mixed with the second
-  # level of gates, they came 100 ps ahead of the rest, and no balancing
-  # stage could delay them without delaying the gates too.
-  set groups [load_groups $gate_loads $root_clone_groups]
-  if {[llength $register_loads]} {
-    lappend groups {*}[load_groups $register_loads $root_register_groups]
-  }
-  set index 0
-  foreach group $groups {
-    lassign $group centre iterms
-    lassign $centre x y
-    if {$index == 0} {
-      set gate $inst
-    } else {
-      set name "[regsub -all / [$inst getName] _]_clone_$index"
-      set gate [odb::dbInst_create $block [$inst getMaster] $name]
-      foreach pin {CLK ENA SE} {
-        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block ${name}_clk]
-      $net setSigType CLOCK
-      [$gate findITerm GCLK] connect $net
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr clones
-    }
-    $gate setLocation [expr {round($x)}] [expr {round($y)}]
-    $gate setPlacementStatus PLACED
-    lappend root_gates $gate
-    puts [format "root gate %s, group %d: %d loads around (%.1f, %.1f) um" [$inst getName] $index \
-      [llength $iterms] [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    incr index
-  }
-}
-puts "root gate clones: $clones"
-detailed_placement
-
 # Centre of a group of pins, in DBU
 proc centre_of {iterms} {
   set sum_x 0.0
@@ -184,149 +45,51 @@ proc centre_of {iterms} {
 }
 
 set_wire_rc -clock -layer $cts_wire_layer
-# The builder's own latency balancing is left out (-no_insertion_delay):
-# its delay buffers follow an estimate of the gated branches that was
-# about 140 ps long, and stood in shared branches where no later step
-# could take them out. clock_tree_map.tcl balances the built tree instead.
 clock_tree_synthesis -root_buf $cts_root_buf -buf_list $cts_bufs \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 # The builder's gate clones get names that SPEF loses (route-04's global
 # route): their '/' is escaped as in the builder's other cells
 source flow/scripts/clone_names.tcl
 escape_clone_names
-
-# Trunk from the clock pin
-# The port's driver took 82 ps into the wire up to the builder's root
-# buffer in the middle of the block, so a buffer at the pin drives that
-# wire instead.
-set trunk_master [[ord::get_db] findMaster $cts_root_buf]
-set trunk [odb::dbInst_create $block $trunk_master clock_trunk]
-set trunk_net [odb::dbNet_create $block clock_trunk_net]
-$trunk_net setSigType CLOCK
-foreach iterm [$clock_net getITerms] {
-  $iterm disconnect
-  $iterm connect $trunk_net
-}
-[$trunk findITerm A] connect $clock_net
-[$trunk findITerm Y] connect $trunk_net
-set pin_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
-$trunk setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + $dbu}]
-$trunk setPlacementStatus PLACED
-
-# The root gates get a trunk of their own from the pin and drivers of their
-# own, one at the centre of each group of them, so that the trunk's wire to
-# the builder's root stays light. One driver for all sixteen took 69 ps
-# into 81 fF.
-set root_trunk [odb::dbInst_create $block $trunk_master clock_root_trunk]
-set root_trunk_net [odb::dbNet_create $block clock_root_trunk_net]
-$root_trunk_net setSigType CLOCK
-[$root_trunk findITerm A] connect $clock_net
-[$root_trunk findITerm Y] connect $root_trunk_net
-$root_trunk setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 2 * $dbu}]
-$root_trunk setPlacementStatus PLACED
-set root_nets {}
-set index 0
-foreach group [load_groups [lmap inst $root_gates { $inst findITerm CLK }] $root_driver_groups] {
-  lassign $group centre iterms
-  set driver [odb::dbInst_create $block $trunk_master clock_root_driver_$index]
-  set net [odb::dbNet_create $block clock_root_net_$index]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $root_trunk_net
-  [$driver findITerm Y] connect $net
-  $driver setLocation {*}[lmap value $centre { expr {round($value)} }]
-  $driver setPlacementStatus PLACED
-  foreach iterm $iterms {
-    dict set root_net_of [[$iterm getInst] getName] $net
-  }
-  lappend root_nets $net
-  incr index
-}
-detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Gates high in the tree
-# The builder hangs every clock gate on a leaf of its tree, so a gated
-# register waits for the whole tree above the gate and for the gate's own
-# tree below it. Each gate moves to the earliest net of the ungated tree
-# that passes within gate_tap_reach of it, and each root gate to the trunk.
-# The builder's buffers that are left without a load go.
-proc pin_arrival {iterm corner} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [expr {[dict get $found clk $corner] * 1e12}]
-}
-set tap_nets {}
-foreach net [ungated_nets [list $trunk_net $root_trunk_net]] {
-  set points {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} { lappend points [list $x $y] }
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver ne ""} { lappend tap_nets [list $net [pin_arrival $driver SS] $points] }
-}
-
-# A gate behind another gate stays where it is
-set root_set {}
-foreach inst $root_gates { dict set root_set [$inst getName] 1 }
-set ungated {}
-foreach tap $tap_nets { dict set ungated [[lindex $tap 0] getName] 0 }
-set emptied {}
-set lifted 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set old [$clock_pin getNet]
-  if {$old eq "NULL" || ![dict exists $ungated [$old getName]]} continue
-  if {[dict exists $root_set [$inst getName]]} {
-    set best [dict get $root_net_of [$inst getName]]
-  } else {
-    lassign [$clock_pin getAvgXY] found px py
-    set best ""
-    set best_cost 1e9
-    foreach tap $tap_nets {
-      lassign $tap net arrival points
-      if {$net in [concat $trunk_net $root_trunk_net $root_nets]} continue
-      set distance [tcl::mathfunc::min {*}[lmap point $points {
-        expr {(abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)) / double($dbu)}
-      }]]
-      if {$distance > $gate_tap_reach || [dict get $ungated [$net getName]] >= $gate_tap_loads} continue
-      set cost [expr {$arrival + $gate_tap_wire_ps * $distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $net
-      }
-    }
-    if {$best eq "" || $best eq $old} continue
-    dict incr ungated [$best getName]
-  }
-  if {$best eq $old} continue
-  $clock_pin disconnect
-  $clock_pin connect $best
-  lappend emptied [$old getName]
-  incr lifted
-}
-set removed 0
-while {[llength $emptied]} {
-  set net [$block findNet [lindex $emptied 0]]
-  set emptied [lrange $emptied 1 end]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  set driver [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} continue
-  set input [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  incr removed
-  lappend emptied [$input getName]
-}
-puts [format "gates high in the tree: %d gates moved, %d builder buffers left without a load removed" $lifted $removed]
-detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 save_stage $flow_dir/6_0_tree.odb
+
+# The builder's tree, branch by branch (one row for each clock gate)
+source flow/scripts/clock_tree_map.tcl
+clock_tree_map::build clk
+set arrivals [clock_tree_map::arrivals]
+clock_tree_map::write_branches $reports/branches_built.csv {SS FF} $arrivals
+clock_tree_map::write_edges $reports/edges_built.csv SS
+clock_tree_map::report_spread "built tree" $arrivals {SS FF}
+
+# Far registers on buffers of their own
+set far [clock_tree_map::split_far_sinks $clock_leaf_reach $clock_leaf_buffer]
+puts "registers further than $clock_leaf_reach um from their clock driver: $far buffers"
+detailed_placement
+puts [format "farthest register from its clock driver: %.1f um" \
+  [clock_tree_map::write_reach $reports/reach_built.csv]]
+
+# The builder balanced the gated branches against an estimate that left
+# the registers behind single gates 140 ps after those behind two
+# (runs/route-02.rst, runs/cts-03.rst). Its delay chains are shortened
+# and the early branches get delay stages up to the late ones.
+puts "builder delay buffers taken out: [clock_tree_map::remove_builder_delays]"
+estimate_parasitics -placement
+clock_tree_map::build clk
+clock_tree_map::report_spread "without the builder's delay chains" [clock_tree_map::arrivals] {SS FF}
+set balance_target [clock_tree_map::target_at SS $clock_balance_pct]
+puts [format "clock balance target: %.1f ps at SS, the %s %% point" $balance_target $clock_balance_pct]
+set stages [clock_tree_map::balance SS $balance_target $clock_balance_threshold \
+  $clock_balance_stage_ps $clock_balance_rounds $clock_balance_delay_cell $clock_balance_drive_cell]
+puts "clock balance: $stages delay stages"
+detailed_placement
+estimate_parasitics -placement
+clock_tree_map::build clk
+set arrivals [clock_tree_map::arrivals]
+clock_tree_map::write_branches $reports/branches_balanced.csv {SS FF} $arrivals
+clock_tree_map::write_edges $reports/edges_balanced.csv SS
+clock_tree_map::report_spread "balanced tree" $arrivals {SS FF}
 
 # Arrival of the clock's rising edge at a pin and corner, in ps
 proc clock_arrival_at {pin_name {corner SS}} {
@@ -357,38 +120,34 @@ proc register_mean {{corner SS}} {
 # Candidate taps: the nets between the clock port and the first clock
 # gate, each with the place and arrival of every load at both corners. A
 # net behind a gate would stop its new loads with the gate.
-proc collect_taps {} {
-  global taps clock_net
-  set taps {}
-  set nets [list $clock_net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} continue
-      set next [[$inst findITerm Y] getNet]
-      if {$next eq "NULL"} continue
-      lappend nets $next
-      # A balancing stage is a small buffer: a new load would slow the
-      # branches behind it, which are balanced already. The root gates'
-      # drivers are kept for the root gates.
-      if {[regexp {^(clock_balance_|clock_root_)} [$inst getName]]} continue
-      set points {}
-      foreach load [$next getITerms] {
-        if {![$load isInputSignal]} continue
-        lassign [$load getAvgXY] found x y
-        if {!$found} continue
-        set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-        if {$pin eq "NULL"} continue
-        lappend points [list $x $y [clock_arrival_of $pin SS] [clock_arrival_of $pin FF]]
-      }
-      if {[llength $points]} { lappend taps [list $next $points] }
+set taps {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} continue
+    set next [[$inst findITerm Y] getNet]
+    if {$next eq "NULL"} continue
+    lappend nets $next
+    # A balancing stage is a small buffer: a new load would slow the
+    # branches behind it, which are balanced already
+    if {[string match clock_balance_* [$inst getName]]} continue
+    set points {}
+    foreach load [$next getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] found x y
+      if {!$found} continue
+      set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {$pin eq "NULL"} continue
+      lappend points [list $x $y [clock_arrival_of $pin SS] [clock_arrival_of $pin FF]]
     }
+    if {[llength $points]} { lappend taps [list $next $points] }
   }
-  puts "ungated tree nets that can serve as taps: [llength $taps]"
 }
+puts "ungated tree nets that can serve as taps: [llength $taps]"
 
 # The tap load whose arrival plus the buffers and wire comes closest to the
 # wanted arrival, with nearer loads preferred. Buffer and wire delays are
@@ -527,80 +286,11 @@ proc retap {groups rounds} {
   return $groups
 }
 
-# The builder's tree, branch by branch (one row for each clock gate)
-source flow/scripts/clock_tree_map.tcl
-clock_tree_map::use_long_delay $clock_balance_long_cell $clock_balance_long_stages
-clock_tree_map::build clk
-set arrivals [clock_tree_map::arrivals]
-clock_tree_map::write_branches $reports/branches_built.csv {SS FF} $arrivals
-clock_tree_map::write_edges $reports/edges_built.csv SS
-clock_tree_map::report_spread "built tree" $arrivals {SS FF}
-
-# Far registers on buffers of their own
-set far [clock_tree_map::split_far_sinks $clock_leaf_reach $clock_leaf_buffer]
-puts "registers further than $clock_leaf_reach um from their clock driver: $far buffers"
-detailed_placement
-puts [format "farthest register from its clock driver: %.1f um" \
-  [clock_tree_map::write_reach $reports/reach_built.csv]]
-
-# Registers that share an ungated net with clock gates get a buffer of
-# their own. Left there, they stayed up to 150 ps ahead of the rest, since
-# a balancing stage on the net would have delayed the gates as well.
-set split_master [[ord::get_db] findMaster $clock_leaf_buffer]
-set splits 0
-foreach net [ungated_nets [list $clock_net]] {
-  set registers {}
-  set gates 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
-      incr gates
-    } elseif {![regexp {^(BUF|CKINV|INV|HB)} [$master getName]] && ![$master isBlock]} {
-      lappend registers $iterm
-    }
-  }
-  if {!$gates || ![llength $registers]} continue
-  set buffer [odb::dbInst_create $block $split_master clock_split_$splits]
-  set split_net [odb::dbNet_create $block clock_split_${splits}_net]
-  $split_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $split_net
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $split_net
-  }
-  lassign [centre_of $registers] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr splits
-}
-puts "registers split from nets with clock gates: $splits buffers"
-detailed_placement
-estimate_parasitics -placement
-
-set balance_target [clock_tree_map::target_at SS $clock_balance_pct]
-puts [format "clock balance target: %.1f ps at SS, the %s %% point" $balance_target $clock_balance_pct]
-set stages [clock_tree_map::balance SS $balance_target $clock_balance_threshold \
-  $clock_balance_stage_ps $clock_balance_rounds $clock_balance_delay_cell $clock_balance_drive_cell]
-puts "clock balance: $stages delay stages"
-detailed_placement
-estimate_parasitics -placement
-clock_tree_map::build clk
-set arrivals [clock_tree_map::arrivals]
-lassign [clock_tree_map::stage_split] free gated
-puts "balancing stages: $free on the free clock, $gated behind gates"
-clock_tree_map::write_branches $reports/branches_balanced.csv {SS FF} $arrivals
-clock_tree_map::write_edges $reports/edges_balanced.csv SS
-clock_tree_map::report_spread "balanced tree" $arrivals {SS FF}
-
-collect_taps
-
 # The lead is set at the fast corner, where the SRAMs' 50 ps of hold bind.
 # The wire to an SRAM does not speed up with the cells, so the lead comes
 # out larger at the slow corner.
 lassign [register_mean FF] mean registers
-set target [expr {$mean - $sram_lead_target}]
+set target [expr {$mean - $sram_clock_lead}]
 puts [format "registers: %d, mean clock arrival at FF %.1f ps, SRAM target %.1f ps" $registers $mean $target]
 
 # Each SRAM gets a buffer beside its clock pin, in the logic strip west of it
@@ -763,11 +453,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# scan_en is held at 0 in the functional constraints. It is freed for hold
-# repair, as the shift mode leaves it, so that the chains' shift paths and
-# scan_en's own paths are repaired along with the functional ones. Its
-# setup to the 14,000 SE pins is checked in the shift mode at 10 ns, not at
-# this period.
+# scan_en is a constant in both modes. It is freed for hold repair, so that
+# the chains' shift paths are repaired along with the functional ones, and
+# its own paths to the 14,000 SE pins get no setup check at this period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_hold_at_ports -hold_margin $hold_margin

@@ -63,9 +63,9 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 released repair_design
 
-# Every repaired path gets new wires in the route session, and so do the
-# clock nets with a non-default rule. These margins, above the tree stage's,
-# cover that change.
+# The route session routes every net again, so every repaired path gets
+# new wires after the repair. These margins, above the tree stage's, cover
+# that change.
 set eco_setup_margin 10.0
 set eco_hold_margin 10.0
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -77,11 +77,9 @@ set_false_path -setup -from [get_ports scan_en]
 repair_hold_at_ports -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
-# Changed cells: new and resized ones, and cells in place with a pin on
-# another net (the loads of new hold buffers, pin swaps), which keep their
-# other nets. The rest is locked around the detailed placer below.
+# Changed cells. A cell that kept its place and master but lost or gained a
+# net, such as the load of a new hold buffer, stays locked below.
 set changed_cells {}
-set reconnected {}
 set placed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -91,19 +89,8 @@ foreach inst [$block getInsts] {
   }
   set routed [dict get $routed_cells $name]
   set state [cell_state $inst]
-  if {[lrange $routed 0 2] ne [lrange $state 0 2]} {
-    lappend changed_cells $inst
-    continue
-  }
-  dict set placed_cells $name 1
-  if {$routed eq $state} continue
-  set before [lindex $routed 3]
-  set after [lindex $state 3]
-  foreach pin [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
-    set left [expr {[dict exists $before $pin] ? [dict get $before $pin] : ""}]
-    set joined [expr {[dict exists $after $pin] ? [dict get $after $pin] : ""}]
-    if {$left ne $joined} { dict lappend reconnected $name $left $joined }
-  }
+  if {[lrange $routed 0 2] eq [lrange $state 0 2]} { dict set placed_cells $name 1 }
+  if {$routed ne $state} { lappend changed_cells $inst }
 }
 set removed_cells 0
 dict for {name state} $routed_cells {
@@ -125,23 +112,55 @@ foreach inst $locked {
 }
 unset locked placed_cells
 
-# Nets to route again: every net of a new or resized cell, and the nets
-# that a reconnected pin left or joined
+# Nets to route again
 set nets {}
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] { net_on nets $iterm }
 }
-dict for {name pin_nets} $reconnected {
-  foreach net_name $pin_nets {
-    if {$net_name eq ""} continue
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $net_name $net }
+
+# A routed block's ECO route can stop with DRT-1231 (no access point) on a
+# pin next to a new cell whose own net was not touched. The signal nets of
+# every cell within a row of a changed one are therefore routed again too,
+# while clock nets keep their wires.
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set bin_size [expr {10 * $row_height}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
   }
 }
-
+set route_count [dict size $nets]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set xlo [expr {[$box xMin] - $row_height}]
+  set ylo [expr {[$box yMin] - $row_height}]
+  set xhi [expr {[$box xMax] + $row_height}]
+  set yhi [expr {[$box yMax] + $row_height}]
+  for {set x [expr {$xlo / $bin_size}]} {$x <= $xhi / $bin_size} {incr x} {
+    for {set y [expr {$ylo / $bin_size}]} {$y <= $yhi / $bin_size} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach neighbour [dict get $bins $x,$y] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] < $xlo || [$other xMin] > $xhi || [$other yMax] < $ylo || [$other yMin] > $yhi} continue
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { net_on nets $iterm }
+        }
+      }
+    }
+  }
+}
+set neighbour_nets [expr {[dict size $nets] - $route_count}]
+unset bins
 destroy_wires $nets
-puts "ECO: [llength $changed_cells] cells added or resized, [dict size $reconnected] reconnected,\
-  $removed_cells removed, [dict size $nets] nets to route again"
+puts "ECO: [llength $changed_cells] cells added, resized or reconnected, $removed_cells removed,\
+  [dict size $nets] nets to route again ($neighbour_nets beside changed cells)"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 write_guides $flow_dir/7_3_eco.guide

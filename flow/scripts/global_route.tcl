@@ -19,8 +19,7 @@ estimate_parasitics -global_routing
 
 # The tree balanced again on the router's parasitics
 source flow/scripts/clock_rebalance.tcl
-clock_tree_map::use_long_delay $clock_balance_long_cell $clock_balance_long_stages
-set stages [rebalance_routed SS $grt_balance_target $clock_balance_threshold $clock_balance_stage_ps \
+set stages [rebalance_routed SS $clock_balance_pct $clock_balance_threshold $clock_balance_stage_ps \
   $clock_balance_rounds $clock_balance_delay_cell $clock_balance_drive_cell]
 puts "clock rebalance: $stages delay stages"
 clock_tree_map::write_branches $reports/branches_routed.csv {SS FF} [clock_tree_map::arrivals]

@@ -148,7 +148,7 @@ set clock_patterns {
   trunk {^clock_(trunk|root_trunk|root_driver_[0-9]+)$}
   tree {^clk(buf|load)}
   balance {^clock_balance_}
-  far {^clock_(far|split)_}
+  far {^clock_far_}
   delay {^delaybuf_}
   retap {^(sram_clkbuf|port_clkbuf|touch_port_clock|touch_slew_clock)_}
 }
@@ -413,7 +413,7 @@ set part_labels {
   trunk    "trunks and root-gate drivers"
   tree     "tree builder's buffers"
   balance  "balancing stages"
-  far      "far-register and split buffers"
+  far      "far-register buffers"
   delay    "builder's delay buffers"
   retap    "retap and touch-up buffers"
   gates    "clock gates"

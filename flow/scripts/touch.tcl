@@ -11,8 +11,9 @@
 #   inputs in route-06) gets a buffer of its own in front of its pin;
 # - signal slew: a far load of a tie cell gets its own tie cell, and a
 #   driver still over the limit is resized.
-# The route session (flow/scripts/touch_route.tcl) routes the changed nets,
-# as the ECO's does, and flow/scripts/touch_report.tcl measures the result.
+# The route session (flow/scripts/touch_route.tcl) routes the whole block
+# again, as the ECO's does, and flow/scripts/touch_report.tcl measures the
+# result.
 
 source flow/scripts/load_corners.tcl
 source flow/scripts/released.tcl
@@ -27,10 +28,10 @@ set spef $flow_dir/reports/eco/after.spef
 if {![file exists $spef]} { error "no $spef from the ECO's report session" }
 read_extracted $spef
 
-# Margins, as the ECO's (flow/scripts/eco.tcl): the changed nets and the
-# clock nets with a non-default rule are routed again after this session,
-# and the ECO's full route moved hold by up to 8 ps. A hold endpoint's own
-# buffer must leave setup on the same endpoint at least touch_setup_margin.
+# Margins, as the ECO's (flow/scripts/eco.tcl): every net is routed again
+# after this session, and the ECO's full route moved hold by up to 8 ps. A
+# hold endpoint's own buffer must leave setup on the same endpoint at least
+# touch_setup_margin.
 set touch_hold_margin 10.0
 set touch_setup_margin 10.0
 set touch_buffer_cell BUFx2_ASAP7_75t_R
@@ -398,7 +399,8 @@ unset locked placed_cells
 
 # Changed nets: every net of a new, moved or resized cell, and the nets that
 # a reconnected pin left or joined. Their wires go now, so that the
-# incremental global route gives them new guides for the route session.
+# incremental global route gives them new guides; the route session then
+# routes every net again.
 set nets {}
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] { net_on nets $iterm }
