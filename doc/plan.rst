@@ -399,9 +399,11 @@ SRAM clock lead, per SRAM       at least 35 ps at FF, at most 120 ps
                                 at SS
 =============================== ======================================
 
-The tree above misses eight rows (run route-08, on release 1.0's global route: register
-skew 164.0 ps at SS, port registers up to 71.8 ps off the mean, clock-pin
-slew 83.3 ps at TT, SRAM leads of 144.3 ps at SS and 30.1 ps at FF).
+On its global route the tree above misses nine rows (run rebuild-02):
+register skew 166.4 ps at SS; port registers 67.1, 50.2 and 41.0 ps off
+the mean at SS, TT and FF; clock-pin slew 83.3 ps at TT; the SRAM leads of
+g_memory[0] and g_memory[2] at SS (145.7 and 120.9 ps) and of g_memory[5]
+and g_memory[6] at FF (32.8 and 31.7 ps).
 ``make route`` lists each missed row and goes on to detailed routing,
 since the touch-up ECO mends the clock after routing; ``make signoff``
 lists them again in its summary, and ``make grt-check`` fails on them. A

@@ -1,0 +1,66 @@
+Run rebuild-02: make signoff from an empty build folder at 905d131
+==================================================================
+
+``make signoff NUM_CORES=8`` in the project's checkout with an empty build
+folder, on a machine with no earlier build. Synthesis and placement ran
+first as ``make place NUM_CORES=8`` on the files of 5bc1443 (their inputs
+are the same at 905d131), and ``make signoff NUM_CORES=8`` went on from
+there with the files of 905d131. The detailed route runs on 12 threads
+(``ROUTE_CORES``, the Makefile's default), the other stages on 8.
+
+At 905d131 the tree, global-route, ECO and touch-up scripts are release
+1.0's (a71cb8e), and the entry check for detailed routing lists its missed
+rows and lets the flow go on (doc/plan.rst, Entry check for detailed
+routing).
+
+Stage by stage against release 1.0's records
+--------------------------------------------
+
+Release 1.0's layout is route-07b's, whose synthesis, placement, tree and
+global route are route-05's and route-06's. The earlier build is gone, so
+this run is compared with the figures that those records and
+``runs/runs.csv`` hold, not with databases.
+
+=============================== ======================================= ========
+stage                           this run                                record
+=============================== ======================================= ========
+synthesis                       95,962 cells, 11,968.7 um2,             equal
+                                13,814 registers, 245 clock gates
+                                (``logs/1_count_cells.log``)
+placement (22 min)              WNS -55.8 ps, TNS -4,417.5 ps, hold     equal to
+                                +27.1 ps, no overflow, 96,772 cells,    route-05
+                                13,256.7 um2
+clock tree (22 min)             WNS -2.1 ps, TNS -13.6 ps at SS, hold   equal to
+                                -3.1 ps at FF and +5.0 ps at SS,        route-05
+                                register mean 517.2 ps at SS
+global route (57 min)           routed tree mean 543.6 ps at SS (1 to   equal to
+                                99 %: 88.4 ps), 603 stages to 602.7 ps, route-06
+                                repaired tree mean 601.0 ps (1 to 99 %:
+                                62.6 ps); stage end setup -10.2 ps at
+                                SS, hold -35.9 ps at FF and -27.9 ps at
+                                SS
+=============================== ======================================= ========
+
+Entry check for detailed routing
+--------------------------------
+
+The three sessions took 4 minutes and read the router's parasitics that
+the global-route stage now writes after its repairs (run route-08 had read
+those from before the hold repair). Nine rows miss their aims; ``make``
+listed them and went on to detailed routing::
+
+    register_skew_ps,SS,166.4,max,100.0,FAIL
+    port_register_offset_ps,SS,67.1,max,30.0,FAIL
+    sram_lead_ps g_memory\[0\].u_memory/u_sram/memory,SS,145.7,max,120.0,FAIL
+    sram_lead_ps g_memory\[2\].u_memory/u_sram/memory,SS,120.9,max,120.0,FAIL
+    port_register_offset_ps,TT,50.2,max,30.0,FAIL
+    register_clock_slew_ps,TT,83.3,max,45.0,FAIL
+    port_register_offset_ps,FF,41.0,max,30.0,FAIL
+    sram_lead_ps g_memory\[5\].u_memory/u_sram/memory,FF,32.8,min,35.0,FAIL
+    sram_lead_ps g_memory\[6\].u_memory/u_sram/memory,FF,31.7,min,35.0,FAIL
+    MISS: entry check for detailed routing, the rows above (see build/flow/reports/route/entry_check.csv); detailed routing goes on
+
+Against run route-08's table on the same global route, the port registers
+read 67.1 ps at SS in place of 71.8, and g_memory[2]'s lead at SS now
+misses by 0.9 ps. The register means (596.4, 432.3 and 340.5 ps) are 1.5 to
+1.7 ps later, from the hold buffers' nets.
