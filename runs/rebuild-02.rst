@@ -64,3 +64,21 @@ Against run route-08's table on the same global route, the port registers
 read 67.1 ps at SS in place of 71.8, and g_memory[2]'s lead at SS now
 misses by 0.9 ps. The register means (596.4, 432.3 and 340.5 ps) are 1.5 to
 1.7 ps later, from the hold buffers' nets.
+
+Detailed route and extraction
+-----------------------------
+
+The detailed route took 1 h 29 min on 12 threads, with a peak of 42.6 GB.
+Its violations by pass were those of route-06 (33,802, 4,253, 2,719, 87,
+2, 1, 1, 0), and it ended with 1,156,255 um of wire and 1,204,150 vias, as
+route-06 did. On the extracted parasitics, as the ECO reads them
+(``reports/eco/metrics.csv``, rows ``routed``), the figures equal
+route-06's:
+
+====== ========== ========== ========= ==========
+corner setup (ps) setup TNS  hold (ps) hold TNS
+====== ========== ========== ========= ==========
+SS     -18.0      -44.7      -12.1     -340.0
+TT     +125.6     0          -23.9     -1,197.0
+FF     +179.3     0          -30.3     -4,554.4
+====== ========== ========== ========= ==========
