@@ -82,3 +82,22 @@ SS     -18.0      -44.7      -12.1     -340.0
 TT     +125.6     0          -23.9     -1,197.0
 FF     +179.3     0          -30.3     -4,554.4
 ====== ========== ========== ========= ==========
+
+Record check
+------------
+
+``runs/signoff.csv`` holds release 1.0's figures, which were written
+before the shift mode left ``scan_en`` free (run shift-01). That change
+adds the 14,059 endpoints of ``scan_en`` to the timed ones and takes away
+the shift mode's case analysis. The early sign-off of the placed block in
+a clean clone of 905d131 (``make check-place``, run by ``.ci/run``, which
+passed 9 of 9 steps in about 63 minutes) counts them::
+
+    timed_endpoints 74331
+    exceptions 1
+    excepted_endpoints 0
+
+against the file's 60,272, 2 and 0 (74,331 is 60,272 plus 14,059). The
+record check allows 2 %, so a full sign-off at this commit fails it until
+the file is renewed with ``--record``. ``signoff/pending`` lists the check
+with these figures until then.
