@@ -83,6 +83,28 @@ TT     +125.6     0          -23.9     -1,197.0
 FF     +179.3     0          -30.3     -4,554.4
 ====== ========== ========== ========= ==========
 
+Timing ECO
+----------
+
+The repair session added, resized or reconnected 8,203 cells (73 hold
+buffers, 15 Vt swaps for setup; hold stopped at +5.3 ps at ``g_memory[1]``'s
+``wd_in[177]``), as in route-06. The route of the whole block took 1 h 28 min
+on 12 threads with a peak of 43.5 GB; its violations by pass were
+route-06's (34,432, 4,274, 2,942, 95, 7, 6, 6, 0), with 1,159,156 um of wire
+and 1,222,324 vias. The report session's own extraction (rows ``eco`` of
+``reports/eco/metrics.csv``) gives route-06's figures:
+
+====== ========== ========== ========= ==========
+corner setup (ps) setup TNS  hold (ps) hold TNS
+====== ========== ========== ========= ==========
+SS     +14.5      0          +13.0     0
+TT     +121.8     0          +11.0     0
+FF     +176.1     0          -2.8      -3.2
+====== ========== ========== ========= ==========
+
+Release 1.0's touch-up ECO and threshold-voltage stage, which follow, took
+hold at FF from these -2.8 ps to +2.1 ps at sign-off.
+
 Record check
 ------------
 
@@ -101,3 +123,17 @@ against the file's 60,272, 2 and 0 (74,331 is 60,272 plus 14,059). The
 record check allows 2 %, so a full sign-off at this commit fails it until
 the file is renewed with ``--record``. ``signoff/pending`` lists the check
 with these figures until then.
+
+Not done
+--------
+
+When this record was written, the run was in the touch-up ECO's repair
+session, which started at 13:26 UTC, 5 h 22 min after the run; it ends
+there, unfinished. The touch-up
+ECO, the threshold-voltage stage, the finish, the GDS, the hand-off views
+and the sign-off have not run at this commit, so this record has no
+layout picture and no sign-off verdict. Their scripts are release 1.0's,
+except ``scripts/signoff.sh``, which also runs the report of ``scan_en``'s
+paths (run shift-01) and lists the entry check's misses. The stamps hash
+the stages' inputs, so ``make signoff NUM_CORES=8`` in the same build
+folder goes on from the ECO.
