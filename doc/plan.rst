@@ -405,7 +405,11 @@ the mean at SS, TT and FF; clock-pin slew 83.3 ps at TT; the SRAM leads of
 g_memory[0] and g_memory[2] at SS (145.7 and 120.9 ps) and of g_memory[5]
 and g_memory[6] at FF (32.8 and 31.7 ps).
 ``make route`` lists each missed row and goes on to detailed routing,
-since the touch-up ECO mends the clock after routing; ``make signoff``
+since the touch-up ECO mends the clock-pin slew and the port registers
+after routing, and the timing ECOs close setup and hold with the skew and
+the SRAM leads as they are (run rebuild-02 at sign-off: clock-pin slew
+43.3 ps at TT, port registers 40.4 ps from the mean at SS, setup +12.6 ps
+at SS, hold +2.1 ps at FF); ``make signoff``
 lists them again in its summary, and ``make grt-check`` fails on them. A
 session that fails, or a corner without rows, stops the flow.
 

@@ -5,7 +5,11 @@ Run rebuild-02: make signoff from an empty build folder at 905d131
 folder, on a machine with no earlier build. Synthesis and placement ran
 first as ``make place NUM_CORES=8`` on the files of 5bc1443 (their inputs
 are the same at 905d131), and ``make signoff NUM_CORES=8`` went on from
-there with the files of 905d131. The detailed route runs on 12 threads
+there with the files of 905d131. That session stopped in the touch-up
+ECO's repair; ``make signoff NUM_CORES=8`` went on in the same build
+folder at df6bac8, whose stage inputs are 905d131's (the commits between
+change only documents, run records and ``signoff/pending``), and ran
+again the touch-up from its start. The detailed route runs on 12 threads
 (``ROUTE_CORES``, the Makefile's default), the other stages on 8.
 
 At 905d131 the tree, global-route, ECO and touch-up scripts are release
@@ -102,38 +106,95 @@ TT     +121.8     0          +11.0     0
 FF     +176.1     0          -2.8      -3.2
 ====== ========== ========== ========= ==========
 
-Release 1.0's touch-up ECO and threshold-voltage stage, which follow, took
-hold at FF from these -2.8 ps to +2.1 ps at sign-off.
+Touch-up ECO and threshold-voltage stage
+----------------------------------------
+
+The touch-up repair session (7 minutes) gave route-07's figures: 3 clock
+buffers for 24 register clock pins over 50 ps at TT, 14 early port
+registers given a clock buffer (offsets from -62.8 to -43.5 ps at SS),
+setup repaired from 6.4 to 11.7 ps at 4 endpoints, 286 hold endpoints
+below the 10 ps margin; in all 294 cells added, moved or resized, 354
+reconnected and 582 nets changed. Its route of the whole block took
+1 h 29 min on 12 threads (peak 43.6 GB), with route-07's violations by
+pass (34,811, 4,472, 2,866, 73, 8, 7, 5, 5, 0), 1,159,120 um of wire and
+1,223,906 vias. The threshold-voltage stage swapped 51 cells (84 setup
+endpoints below 5 ps, 41 cells to SLVT; 8 hold endpoints below 2 ps,
+8 cells slower) and left no pin over the slew limit
+(``reports/vt/metrics.csv``):
+
+====== ============ ============ =========== ===========
+corner setup before setup after  hold before hold after
+====== ============ ============ =========== ===========
+SS     -25.0        +12.6        +10.9       +10.9
+TT     +122.8       +122.8       +2.4        +7.9
+FF     +177.3       +177.3       -3.1        +2.1
+====== ============ ============ =========== ===========
+
+These are route-07b's figures. The finish and GDS stages followed; the
+GDS's sha256 is the one release 1.0's hand-off manifest
+records, and the hand-off views built from this database equal
+``handoff/`` (sign-off's ``rebuilt`` check).
+
+.. image:: rebuild-02-layout.png
+   :width: 600
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=8`` went on from the touch-up at 14:36 UTC in
+the same build folder; the sign-off (``scripts/signoff.sh``) started at
+16:39 and took 49 minutes. Its command's verdict::
+
+    SIGNOFF OPEN heron_gru (not signed off): 29 passed; open: record; not applicable: frozen, antenna, levels, faults
+
+Every check but the record check passed, with release 1.0's figures
+(setup +12.6 ps at SS; hold +10.9, +7.9 and +2.1 ps at SS, TT and FF;
+clock-pin slew 43.3 ps at TT; port registers 40.4 ps from the mean at SS;
+IR drop 0.68 %; 77.17 mW on the workload, an estimate; 54 of 43,781
+compare points on random cycles). Our own checks passed (scan shift,
+four-state reset, layout report, ``scan_en`` report, power ratios), and
+the summary listed the nine missed rows of the entry check.
+
+The record check failed on the two figures the shift mode moved::
+
+    fail exceptions: 1, recorded as 2 (within 0.02)
+    fail timed_endpoints: 74331, recorded as 60272 (within 1.21e+03)
+
+Every other figure equals the file's (among them setup_slack_ns 0.012573,
+hold_slack_ns 0.002096, wire_length_um 1.1591e+06, cell_area_um2 15,218,
+power_mw 77.171, bench_cycles_per_pixel 1,577).
+
+While this sign-off ran, a ``make report-final NUM_CORES=4`` in the same
+build folder (for the layout picture) took ``NUM_CORES=4`` as a new
+synthesis setting and ran synthesis, floorplan, power grid and scan again
+before it was stopped at placement; the command read the synthesis netlist
+it wrote. A separate clone at the same commit built those four stages with
+``NUM_CORES=8``: the netlist, its cell table and the three databases are
+byte-equal to the ones in the build folder. The stamps were then written
+again with ``NUM_CORES=8``, and the next ``make signoff NUM_CORES=8`` went
+straight to ``scripts/signoff.sh``.
 
 Record check
 ------------
 
-``runs/signoff.csv`` holds release 1.0's figures, which were written
-before the shift mode left ``scan_en`` free (run shift-01). That change
-adds the 14,059 endpoints of ``scan_en`` to the timed ones and takes away
-the shift mode's case analysis. The early sign-off of the placed block in
-a clean clone of 905d131 (``make check-place``, run by ``.ci/run``, which
-passed 9 of 9 steps in about 63 minutes) counts them::
+``runs/signoff.csv`` held release 1.0's figures, written before the
+shift mode left ``scan_en`` free (run shift-01). That change adds the
+14,059 endpoints of ``scan_en`` to the timed ones (74,331 is 60,272 plus
+14,059) and takes away the shift mode's case analysis, the one exception
+fewer. ``SIGNOFF_ARGS=--record make signoff NUM_CORES=8`` on the same
+build, with ``signoff/pending`` emptied, went straight to
+``scripts/signoff.sh`` (no stage ran again) and took 47 minutes::
 
-    timed_endpoints 74331
-    exceptions 1
-    excepted_endpoints 0
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS heron_gru: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-against the file's 60,272, 2 and 0 (74,331 is 60,272 plus 14,059). The
-record check allows 2 %, so a full sign-off at this commit fails it until
-the file is renewed with ``--record``. ``signoff/pending`` lists the check
-with these figures until then.
+The renewed file differs from release 1.0's only in ``timed_endpoints``
+(74,331) and ``exceptions`` (1), and was committed as e82a101. At that
+commit ``make signoff NUM_CORES=8`` on the same build, with the record
+compared, gave::
 
-Not done
---------
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS heron_gru: 30 passed; not applicable: frozen, antenna, levels, faults
 
-When this record was written, the run was in the touch-up ECO's repair
-session, which started at 13:26 UTC, 5 h 22 min after the run; it ends
-there, unfinished. The touch-up
-ECO, the threshold-voltage stage, the finish, the GDS, the hand-off views
-and the sign-off have not run at this commit, so this record has no
-layout picture and no sign-off verdict. Their scripts are release 1.0's,
-except ``scripts/signoff.sh``, which also runs the report of ``scan_en``'s
-paths (run shift-01) and lists the entry check's misses. The stamps hash
-the stages' inputs, so ``make signoff NUM_CORES=8`` in the same build
-folder goes on from the ECO.
+in 46 minutes, with every figure of the file and our own checks passing
+(the summary lists the entry check's nine missed rows, as above).

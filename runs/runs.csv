@@ -37,4 +37,4 @@ cts-05,2026-12-26,8d0adb1+,tree stage to release 1.1's clock plan (9 tries; try 
 route-08,2026-12-26,1d1c1e3+,global route of cts-05 try 8 with the rebalance holding the mean: stopped in repair (east branches 145 ps late),-,-,-,-,-,-,-
 eco-04,2026-12-26,c450a90+,incremental ECO and touch-up routes on copies of the release build (touch-up: 1,090 nets; ECO: 8,459 nets; 0 violations),-,-,-,-,0,-,-
 sim-01,2026-12-26,12fef28,RTL simulation with port and SRAM event logs (nine long-bench cases at COLUMNS 6 to 10; 45 of 45 BENCH PASS; write-back at most 118 cycles after a phase's last pop against a nearest read at 200),-,-,-,-,-,-,-
-rebuild-02,2026-12-27,905d131,make signoff from an empty build folder: release 1.0's figures at every stage to the timing ECO (entry check: 9 rows missed and listed); stopped before the touch-up,14.5,0.0,-2.8,0,0,-,-
+rebuild-02,2026-12-27,905d131,make signoff from an empty build folder (finished at df6bac8; GDS): release 1.0's figures at every stage and its GDS; entry check 9 rows missed and listed; SIGNOFF OPEN on the record alone; --record renewed runs/signoff.csv; SIGNOFF PASS at e82a101,12.6,0.0,2.1,0,0,15217.6,117717
